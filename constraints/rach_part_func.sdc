@@ -44,8 +44,10 @@ set_input_delay {*}$outside -min 0 [get_ports {nrg_in_data* nrg_in_valid}]
 set_output_delay {*}$outside -max 300 [get_ports {nrg_out_data* nrg_out_valid}]
 set_output_delay {*}$outside -min 0 [get_ports {nrg_out_data* nrg_out_valid}]
 
-# Scan ports, which carry no functional data in this mode; a nominal delay keeps their paths timed
-set_input_delay {*}$outside -max 10 [get_ports {scan_mode scan_in*}]
+# Scan ports. They carry no functional data in this mode, but their paths still cross the top to its pins, so
+# they take the budgets of the other spine ports: a nominal 10 ps let the partition spend the whole cycle
+# between a chain's last register and scan_out, and the top then missed by up to 212 ps.
+set_input_delay {*}$outside -max 180 [get_ports {scan_mode scan_in*}]
 set_input_delay {*}$outside -min 0 [get_ports {scan_mode scan_in*}]
-set_output_delay {*}$outside -max 10 [get_ports scan_out*]
+set_output_delay {*}$outside -max 300 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]

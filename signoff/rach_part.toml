@@ -25,14 +25,8 @@ stage = "layout"
 reason = "scan chains are stitched by location after global placement"
 
 # PORT BUDGETS
-# Derived from the top floorplan in the constraint budgets note. The scan ports carry no data in the
-# functional mode and take a nominal delay; all ports share one loose budget in scan shift.
-[[timing.port]]
-name = "scan_*"
-modes = ["func"]
-input_ns = [0.0, 0.01]
-output_ns = [0.0, 0.01]
-
+# Derived from the top floorplan in the constraint budgets note. The scan ports take the budgets of the
+# other spine ports in the functional mode; all ports share one loose budget in scan shift.
 [[timing.port]]
 name = "nrg_in_*"
 modes = ["func"]
