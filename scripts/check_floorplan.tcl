@@ -820,6 +820,27 @@ proc is_scan_flop {master} {
   return [string match SDFH* [$master getName]]
 }
 
+# A register with an asynchronous clear joins a chain through a scan multiplexer (AO22, A2 the scan input)
+# named after it, REGISTER_scan_mux. Returns the register behind such a multiplexer input, or NULL.
+proc scan_mux_register {inst pin} {
+  global block
+  if {$pin ne "A2" || ![string match AO22* [[$inst getMaster] getName]] || \
+      ![regexp {^(.*)_scan_mux$} [$inst getName] -> register_name]} {
+    return NULL
+  }
+  return [$block findInst $register_name]
+}
+
+# Scan flops and registers with a scan multiplexer
+proc is_chain_register {inst} {
+  global block
+  if {[is_scan_flop [$inst getMaster]]} {
+    return 1
+  }
+  return [expr {[string match DFFASRHQN* [[$inst getMaster] getName]] && \
+    [$block findInst "[$inst getName]_scan_mux"] ne "NULL"}]
+}
+
 proc signal_input {inst} {
   foreach iterm [$inst getITerms] {
     if {[$iterm isInputSignal]} {
@@ -865,6 +886,8 @@ proc scan_sinks {net} {
       set pin [[$iterm getMTerm] getName]
       if {[is_scan_flop $master] && $pin eq "SI"} {
         lappend found [list flop $inst]
+      } elseif {[scan_mux_register $inst $pin] ne "NULL"} {
+        lappend found [list flop [scan_mux_register $inst $pin]]
       } elseif {[$master isBlock] && [string match scan_in* $pin]} {
         lappend found [list macro $inst $pin]
       } elseif {[is_buffer $master]} {
@@ -979,7 +1002,7 @@ proc check_scan {level scan_stage} {
 
   set scan_flops {}
   foreach inst [$block getInsts] {
-    if {[is_scan_flop [$inst getMaster]]} {
+    if {[is_chain_register $inst]} {
       lappend scan_flops $inst
     }
   }

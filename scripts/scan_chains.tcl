@@ -101,6 +101,7 @@ proc trace_chain {design chain part_table} {
   set flops {}
   set limit [expr {[dict size $cells] + 1}]
   set steps 0
+  set expect_mux ""
   while {$net ne "scan_in\[$chain\]"} {
     if {[incr steps] > $limit} {
       fail "chain $chain loops"
@@ -128,6 +129,24 @@ proc trace_chain {design chain part_table} {
         set inversion [expr {!$inversion}]
         lappend flops $cell
         set net [dict get $pin_map SI]
+      }
+      DFFASRHQN* {
+        # An asynchronous-clear register takes the chain through the scan multiplexer in front of D
+        incr length
+        set inversion [expr {!$inversion}]
+        lappend flops $cell
+        set net [dict get $pin_map D]
+        set expect_mux $cell
+      }
+      AO22* {
+        if {$expect_mux eq ""} {
+          fail "chain $chain reaches $master $cell pin $pin, which is no register's scan multiplexer"
+        }
+        if {$cell ne "${expect_mux}_scan_mux"} {
+          fail "chain $chain: $expect_mux takes D from $cell, not from its scan multiplexer"
+        }
+        set expect_mux ""
+        set net [dict get $pin_map A2]
       }
       rach_part {
         if {![regexp {^scan_out\[(\d+)\]$} $pin -> part_chain]} {
@@ -203,7 +222,7 @@ proc trace_level {file_name top part_table} {
   set unscanned {}
   set scan_flops 0
   dict for {cell master} $cells {
-    if {[string match SDFH* $master]} {
+    if {[string match SDFH* $master] || [dict exists $seen $cell]} {
       incr scan_flops
       if {![dict exists $seen $cell]} {
         lappend unscanned $cell

@@ -48,7 +48,77 @@ proc swap_scan_flops {enable_port} {
     incr swapped
   }
   puts "scan: $swapped flops swapped to scan flops"
+  add_async_scan_muxes $enable_net
   return $swapped
+}
+
+# ASYNCHRONOUS-CLEAR REGISTERS
+# The kit's scan flop has no asynchronous reset, so a register with one (DFFASRHQN) keeps its cell and gets a
+# scan multiplexer in front of D: an AO22 that takes scan_in when scan_en is high and D when it is low. The
+# multiplexer is named after its register, so the stitching finds it, and is kept from the timing repairs,
+# so the chains stay traceable. In shift mode scan_mode takes every reset from its pin, which the tester
+# holds high, so these registers shift like the others.
+set async_scan_pattern {^DFFASRHQNx1_ASAP7_75t_(R|L|SL)$}
+set scan_mux_master AO22x1_ASAP7_75t_R
+set scan_enable_inverter INVx2_ASAP7_75t_R
+
+proc scan_mux_name {flop_name} {
+  return "${flop_name}_scan_mux"
+}
+
+proc add_async_scan_muxes {enable_net} {
+  global async_scan_pattern scan_mux_master scan_enable_inverter
+  set db [ord::get_db]
+  set block [ord::get_db_block]
+  set flops {}
+  foreach inst [$block getInsts] {
+    if {[regexp $async_scan_pattern [[$inst getMaster] getName]]} {
+      lappend flops $inst
+    }
+  }
+  if {[llength $flops] == 0} {
+    return 0
+  }
+  set inverted_net [odb::dbNet_create $block scan_en_n]
+  set inverter [odb::dbInst_create $block [$db findMaster $scan_enable_inverter] scan_en_inverter]
+  [$inverter findITerm A] connect $enable_net
+  [$inverter findITerm Y] connect $inverted_net
+  set mux_master [$db findMaster $scan_mux_master]
+  foreach flop $flops {
+    set name [$flop getName]
+    set d_iterm [$flop findITerm D]
+    set d_net [$d_iterm getNet]
+    set mux_net [odb::dbNet_create $block "${name}_scan_d"]
+    set mux [odb::dbInst_create $block $mux_master [scan_mux_name $name]]
+    [$mux findITerm A1] connect $enable_net
+    [$mux findITerm B1] connect $inverted_net
+    if {$d_net ne "NULL"} {
+      $d_iterm disconnect
+      [$mux findITerm B2] connect $d_net
+    }
+    [$mux findITerm Y] connect $mux_net
+    $d_iterm connect $mux_net
+    $mux setDoNotTouch 1
+  }
+  puts "scan: [llength $flops] asynchronous-clear registers get scan multiplexers"
+  return [llength $flops]
+}
+
+# The chain's way into a register: SI of a scan flop, or A2 of the multiplexer of an asynchronous-clear one.
+# Any other register is no chain member.
+proc scan_input_iterm {block flop} {
+  global async_scan_pattern
+  set master [[$flop getMaster] getName]
+  if {[string match SDFH* $master]} {
+    return [$flop findITerm SI]
+  }
+  if {[regexp $async_scan_pattern $master]} {
+    set mux [$block findInst [scan_mux_name [$flop getName]]]
+    if {$mux ne "NULL"} {
+      return [$mux findITerm A2]
+    }
+  }
+  return NULL
 }
 
 # CHAIN STITCHING
@@ -70,7 +140,7 @@ proc stitch_scan_chains {chain_count in_prefix out_prefix {band_um 10.0}} {
 
   set keyed {}
   foreach inst [$block getInsts] {
-    if {[string match SDFH* [[$inst getMaster] getName]]} {
+    if {[scan_input_iterm $block $inst] ne "NULL"} {
       lappend keyed [list {*}[scan_order_key $inst $band_dbu] $inst]
     }
   }
@@ -94,7 +164,7 @@ proc stitch_scan_chains {chain_count in_prefix out_prefix {band_um 10.0}} {
 
     set previous [port_net $block "$in_prefix\[$chain\]"]
     foreach flop $members {
-      [$flop findITerm SI] connect $previous
+      [scan_input_iterm $block $flop] connect $previous
       set previous [flop_output_net $block $flop]
     }
     connect_scan_out $block "$out_prefix\[$chain\]" $previous
@@ -121,22 +191,40 @@ proc flop_output_net {block flop} {
   return $net
 }
 
-# The scan output port takes over the last flop's net; the tie cell that held it low is removed.
+# The scan output port takes over the last flop's net. The cells that held the port low (a tie cell, and the
+# buffers or inverters that synthesis put behind it) drive nothing once the port leaves, so they are removed
+# with their nets, from the port back to the tie.
+proc remove_dead_drivers {net} {
+  while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+    set iterms [$net getITerms]
+    if {[llength $iterms] != 1} {
+      break
+    }
+    if {![[lindex $iterms 0] isOutputSignal]} {
+      break
+    }
+    set driver [[lindex $iterms 0] getInst]
+    if {![regexp {^(TIE|BUF|INV)} [[$driver getMaster] getName]]} {
+      break
+    }
+    set input_net NULL
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal]} {
+        set input_net [$iterm getNet]
+      }
+    }
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    set net $input_net
+  }
+}
+
 proc connect_scan_out {block port_name net} {
   set bterm [$block findBTerm $port_name]
   set old_net [$bterm getNet]
   if {$old_net ne "NULL"} {
     $bterm disconnect
-    set iterms [$old_net getITerms]
-    if {[llength $iterms] == 1 && [llength [$old_net getBTerms]] == 0} {
-      set tie [[lindex $iterms 0] getInst]
-      if {[string match TIE* [[$tie getMaster] getName]]} {
-        odb::dbInst_destroy $tie
-      }
-    }
-    if {[llength [$old_net getITerms]] == 0 && [llength [$old_net getBTerms]] == 0} {
-      odb::dbNet_destroy $old_net
-    }
+    remove_dead_drivers $old_net
   }
   if {[llength [$net getBTerms]] > 0} {
     error "scan: net [$net getName] already drives a port"

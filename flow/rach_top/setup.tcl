@@ -98,7 +98,7 @@ proc stitch_top_chain {flops chain} {
   }
   set previous [port_net $block "scan_in\[$chain\]"]
   foreach flop $flops {
-    [$flop findITerm SI] connect $previous
+    [scan_input_iterm $block $flop] connect $previous
     set previous [flop_output_net $block $flop]
   }
   connect_scan_out $block "scan_out\[$chain\]" $previous
@@ -111,7 +111,7 @@ proc stitch_top_chains {first_chain clock_chains register_clock {band_um 10.0}} 
   set keyed {}
   set register_flops {}
   foreach inst [$block getInsts] {
-    if {![string match SDFH* [[$inst getMaster] getName]]} {
+    if {[scan_input_iterm $block $inst] eq "NULL"} {
       continue
     }
     if {[[[$inst findITerm CLK] getNet] getName] eq $register_clock} {
