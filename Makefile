@@ -149,9 +149,9 @@ doc/layout.png: $(README_PICTURE_SOURCE)
 SIGNOFF_FUNCTION := lock,design,bench,mutants,coverage
 CHECK_FLOORPLAN := QT_QPA_PLATFORM=offscreen openroad -exit -no_splash scripts/check_floorplan.tcl
 
-.PHONY: ci ci-model ci-function ci-flow ci-early ci-checks
+.PHONY: ci ci-model ci-function ci-flow ci-route ci-early ci-checks
 
-ci: ci-model ci-function ci-flow ci-early ci-checks
+ci: ci-model ci-function ci-flow ci-route ci-early ci-checks
 
 ci-model:
 	python3 model/test_model.py
@@ -161,7 +161,17 @@ ci-function:
 	signoff run signoff/rach_part.toml --only $(SIGNOFF_FUNCTION) --out $(BUILD)/signoff/ci_part_function -j $(THREADS)
 	signoff run signoff/rach_top.toml --only $(SIGNOFF_FUNCTION) --out $(BUILD)/signoff/ci_top_function -j $(THREADS)
 
-ci-flow: part-place top-place
+# Both levels at full size through detailed routing: the partition to its final database and views, then the
+# top on those views. The top's make starts after the partition's, since it picks the views that exist then.
+ci-flow:
+	$(MAKE) part-final part-abstract
+	$(MAKE) top-route
+
+# Router DRC violations or negative slack fail unless signoff/pending lists them for that level.
+ci-route: ci-flow
+	python3 scripts/check_route.py rach_part $(PART)/reports/final_summary.rpt
+	python3 scripts/check_route.py rach_top $(TOP)/reports/route_summary.rpt
+	tests/check_route_bad.sh
 
 ci-early: ci-flow
 	signoff run signoff/rach_part.toml --early $(PART)/3_place.def --out $(BUILD)/signoff/ci_part_early -j $(THREADS)
