@@ -12,10 +12,9 @@ time_extracted $build_dir/5_route.spef $signoff_corners
 report_stage eco_before
 
 # REPAIR
-# Ports, slew and load limits get buffers. Setup is mended by threshold swaps alone, which keep every
-# cell's footprint and wires; a full setup repair on the routed block rerouted a fifth of the nets and
-# left the router 603 violations. Every cell that stands now is locked, so legalizing moves only the
-# new ones.
+# Ports get buffers, and slew and setup are mended by threshold swaps, which keep every cell's footprint
+# and wires; a full setup repair on the routed block rerouted a fifth of the nets and left the router 603
+# violations. Every cell that stands now is locked, so legalizing moves only the new ones.
 set before [layout_snapshot]
 remove_fillers
 global_route -start_incremental
@@ -44,31 +43,61 @@ foreach bterm [$block getBTerms] {
 }
 puts "eco: $port_buffers port buffers"
 
-# SLEW AND LOAD
-repair_design
+# SLEW AND SETUP
+# Only threshold swaps, which keep every footprint and wire. Buffers for slew need new routes, and on this
+# block neither way of routing them served: a new route of every net moved wires all over the block (the
+# worst setup slack went from +1.7 to -93 ps by the flow's extraction, and 29 slew misses became 48), and a
+# new route of the 300 touched nets alone swung between 12 and 43 violations at the channel mouths after
+# ten passes. The drivers of nets still over the slew limit go to SLVT; the misses that remain are the
+# routes' detours at the mouths, and stand as they are.
+proc swap_slew_drivers {} {
+  set swapped 0
+  set text [command_text report_check_types -max_slew -violators]
+  foreach line [split $text \n] {
+    if {![regexp {^(\S+)/(\w+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> inst_name pin_name]} {
+      continue
+    }
+    set inst [[ord::get_db_block] findInst [string map {\\ {}} $inst_name]]
+    if {$inst eq "NULL"} {
+      continue
+    }
+    set net [[$inst findITerm $pin_name] getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} {
+        continue
+      }
+      set driver [$iterm getInst]
+      set master [[$driver getMaster] getName]
+      if {[regexp {^(.*)_ASAP7_75t_(R|L)$} $master -> base]} {
+        $driver swapMaster [[ord::get_db] findMaster ${base}_ASAP7_75t_SL]
+        incr swapped
+      }
+    }
+  }
+  puts "eco: $swapped drivers of nets over the slew limit swapped to SLVT"
+}
+swap_slew_drivers
 repair_timing -setup -sequence vt_swap
 
-# The routed block keeps the hold margin of the earlier stages at all but a few ends. Here each hold
-# buffer costs a reroute, so only ends under half that margin are padded: padding every end under 10 ps
-# took 300 buffers, most at the channel mouths, and left the router 55 violations there.
-set eco_hold_margin [expr {$hold_margin / 2.0}]
-repair_timing -hold -hold_margin $eco_hold_margin
+# HOLD
+# The routed block keeps the hold margin of the earlier stages; only ends that miss hold outright get
+# buffers here, since each one is a new route.
+repair_timing -hold -hold_margin 0
 pad_input_hold nrg_in_data* $hold_pad_cell 0 $hold_pad_reserve
-repair_timing -hold -hold_margin $eco_hold_margin
 lock_unchanged_cells $before LOCKED
 detailed_placement
 lock_unchanged_cells $before PLACED
 
 # REROUTE
-# Every signal wire is taken up and the block is routed again on the kept global routes. An incremental
-# route of only the touched nets kept the wires around them, and at the crowded channel mouths it ended
-# with 25 to 55 violations between new and old wires, however often the nets that they named were routed
-# again. The whole route closes in about five minutes.
+# Only the nets of new cells (port and hold buffers) lose their wires and are routed again.
 set touched [touched_nets $before]
-puts "eco: [llength $touched] nets changed, every net routed again"
-foreach net [$block getNets] {
+puts "eco: [llength $touched] nets changed and routed again"
+foreach net $touched {
   set wire [$net getWire]
-  if {![$net isSpecial] && $wire ne "NULL"} {
+  if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
 }

@@ -94,7 +94,29 @@ puts "place: [llength $memory_cells] memory register cells at the channel mouths
 # The placer's own resizing is off: in its timing-driven passes it moved most SLVT and LVT cells to RVT
 # and left the design 458 ps short, where repairs after placement close it. A density of 0.80 keeps the
 # engines close to the sign and tap registers that all of them read; at 0.70 the repair stopped 95 ps short.
+#
+# Every SRAM net leaves its channel northward and turns east along the band just above the SRAM row. At
+# full density there the horizontal layers overflowed at the mouths (up to 26 wires on 21 tracks at global
+# route), and the detailed router detoured about 300 nets by over 50 um: a net of 29 um came out 115 um
+# long, and 56 pins broke the slew limit. Global placement keeps at most half of that band for cells. The
+# blockage is taken away after it, since the taps that stand in the band fail the legality check under a
+# blockage; the repairs after it add few cells.
+set sram_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $macro_master} {
+    lappend sram_boxes [$inst getBBox]
+  }
+}
+set row_top [tcl::mathfunc::max {*}[lmap box $sram_boxes {$box yMax}]]
+set row_west [tcl::mathfunc::min {*}[lmap box $sram_boxes {$box xMin}]]
+set row_east [tcl::mathfunc::max {*}[lmap box $sram_boxes {$box xMax}]]
+set mouth_band 6.48
+set mouth_density 50
+set band [create_blockage -max_density $mouth_density -region [list [expr {$row_west / double($dbu)}] \
+  [expr {$row_top / double($dbu)}] [expr {$row_east / double($dbu)}] [expr {$row_top / double($dbu) + $mouth_band}]]]
+
 global_placement -timing_driven -keep_resize_below_overflow 0 -density 0.80
+odb::dbBlockage_destroy $band
 
 foreach inst $memory_cells {
   $inst setPlacementStatus PLACED

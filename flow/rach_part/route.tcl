@@ -18,16 +18,27 @@ set_global_routing_layer_adjustment M5 0.2
 global_route -allow_congestion -congestion_report_file $build_dir/reports/route_congestion.rpt
 
 # REPAIR ON GLOBAL ROUTES
+# Slew is repaired with a fifth of each limit in hand, and again after the hold buffers: the reroute
+# after the repair detours nets at the crowded channel mouths, and without the margin 44 pins came out
+# of it over the limit (37 after detailed routing, 43 at sign-off).
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_design
+repair_design -slew_margin $route_slew_margin
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
 pad_input_hold nrg_in_data* $hold_pad_cell 0 $hold_pad_reserve
 repair_timing -hold -hold_margin $hold_margin
 repair_timing -setup
+repair_design -slew_margin $route_slew_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/reports/route_congestion_repair.rpt
+
+# The slew limit is checked once more on the new routes and the nets still over it are mended.
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_design -slew_margin $route_slew_margin
+detailed_placement
+global_route -end_incremental
 
 estimate_parasitics -global_routing
 report_stage global_route

@@ -15,6 +15,8 @@ set max_layer M5
 set hold_margin 10
 set hold_pad_cell BUFx2_ASAP7_75t_R
 set hold_pad_reserve 30
+# Percent of each slew limit that the repairs on global routes and in the ECO keep in hand.
+set route_slew_margin 20
 
 # PORT HOLD PADDING
 # The neighbour add runs from the energy inputs through full adders to the output register, whose
