@@ -821,11 +821,11 @@ proc is_scan_flop {master} {
 }
 
 # A register with an asynchronous clear joins a chain through a scan multiplexer (AO22, A2 the scan input)
-# named after it, REGISTER_scan_mux. Returns the register behind such a multiplexer input, or NULL.
+# named after it, scan_mux_REGISTER. Returns the register behind such a multiplexer input, or NULL.
 proc scan_mux_register {inst pin} {
   global block
   if {$pin ne "A2" || ![string match AO22* [[$inst getMaster] getName]] || \
-      ![regexp {^(.*)_scan_mux$} [$inst getName] -> register_name]} {
+      ![regexp {^scan_mux_(.*)$} [$inst getName] -> register_name]} {
     return NULL
   }
   return [$block findInst $register_name]
@@ -838,7 +838,7 @@ proc is_chain_register {inst} {
     return 1
   }
   return [expr {[string match DFFASRHQN* [[$inst getMaster] getName]] && \
-    [$block findInst "[$inst getName]_scan_mux"] ne "NULL"}]
+    [$block findInst "scan_mux_[$inst getName]"] ne "NULL"}]
 }
 
 proc signal_input {inst} {

@@ -142,7 +142,7 @@ proc trace_chain {design chain part_table} {
         if {$expect_mux eq ""} {
           fail "chain $chain reaches $master $cell pin $pin, which is no register's scan multiplexer"
         }
-        if {$cell ne "${expect_mux}_scan_mux"} {
+        if {[string map {\\ {}} $cell] ne "scan_mux_[string map {\\ {}} $expect_mux]"} {
           fail "chain $chain: $expect_mux takes D from $cell, not from its scan multiplexer"
         }
         set expect_mux ""

@@ -55,15 +55,15 @@ proc swap_scan_flops {enable_port} {
 # ASYNCHRONOUS-CLEAR REGISTERS
 # The kit's scan flop has no asynchronous reset, so a register with one (DFFASRHQN) keeps its cell and gets a
 # scan multiplexer in front of D: an AO22 that takes scan_in when scan_en is high and D when it is low. The
-# multiplexer is named after its register, so the stitching finds it, and is kept from the timing repairs,
-# so the chains stay traceable. In shift mode scan_mode takes every reset from its pin, which the tester
+# multiplexer is named after its register (scan_mux_REGISTER, so that no pattern for the register's name
+# matches it), so the stitching finds it, and is kept from the timing repairs, so the chains stay traceable. In shift mode scan_mode takes every reset from its pin, which the tester
 # holds high, so these registers shift like the others.
 set async_scan_pattern {^DFFASRHQNx1_ASAP7_75t_(R|L|SL)$}
 set scan_mux_master AO22x1_ASAP7_75t_R
 set scan_enable_inverter INVx2_ASAP7_75t_R
 
 proc scan_mux_name {flop_name} {
-  return "${flop_name}_scan_mux"
+  return "scan_mux_${flop_name}"
 }
 
 proc add_async_scan_muxes {enable_net} {
@@ -102,6 +102,16 @@ proc add_async_scan_muxes {enable_net} {
   }
   puts "scan: [llength $flops] asynchronous-clear registers get scan multiplexers"
   return [llength $flops]
+}
+
+# A kept multiplexer takes its scan input only with its protection lifted for the connection
+proc connect_scan_input {block flop net} {
+  set iterm [scan_input_iterm $block $flop]
+  set inst [$iterm getInst]
+  set kept [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
+  $iterm connect $net
+  $inst setDoNotTouch $kept
 }
 
 # The chain's way into a register: SI of a scan flop, or A2 of the multiplexer of an asynchronous-clear one.
@@ -164,7 +174,7 @@ proc stitch_scan_chains {chain_count in_prefix out_prefix {band_um 10.0}} {
 
     set previous [port_net $block "$in_prefix\[$chain\]"]
     foreach flop $members {
-      [scan_input_iterm $block $flop] connect $previous
+      connect_scan_input $block $flop $previous
       set previous [flop_output_net $block $flop]
     }
     connect_scan_out $block "$out_prefix\[$chain\]" $previous

@@ -98,7 +98,7 @@ proc stitch_top_chain {flops chain} {
   }
   set previous [port_net $block "scan_in\[$chain\]"]
   foreach flop $flops {
-    [scan_input_iterm $block $flop] connect $previous
+    connect_scan_input $block $flop $previous
     set previous [flop_output_net $block $flop]
   }
   connect_scan_out $block "scan_out\[$chain\]" $previous
