@@ -37,6 +37,7 @@ module rach_reg_bridge (
   logic link_reg_rst_n;
   logic link_reset_in_n;
   logic reg_rst_seen_n;
+  logic link_clk_held_n;
   logic link_clk_rst_n;
 
   assign link_reset_in_n = reg_rst_n & rst_n;
@@ -63,8 +64,12 @@ module rach_reg_bridge (
   );
 
   always_ff @(posedge clk) begin
-    link_clk_rst_n <= clk_rst_n & reg_rst_seen_n;
+    link_clk_held_n <= clk_rst_n & reg_rst_seen_n;
   end
+
+  // This register clears the main clock half asynchronously. It is itself on a scan chain, so test mode takes
+  // the clear from the pin, as the synchronizers do, and shifting never clears its neighbours.
+  assign link_clk_rst_n = scan_mode ? rst_n : link_clk_held_n;
 
   // The port takes requests only once this flag, set after the main clock half leaves reset, is seen in reg_clk.
   logic main_ready;
