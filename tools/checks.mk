@@ -11,11 +11,12 @@ CHECK_STAGES := 3_place 4_cts 5_route 5_1_eco 6_final
 checks: scan-part eq-part scan-top eq-top
 
 # NETLISTS
-# A level's netlist is written from its newest stage database, the last stage of its latest flow run.
-# The flow's own final netlist takes its place once it is the newest. The checks never start a flow
-# stage, so neither is a prerequisite, and the netlist is written again on every call.
-newest_stage = $(firstword $(shell ls -t $(wildcard $(addprefix $(1)/,$(addsuffix .odb,$(CHECK_STAGES)) 6_final.v)) 2>/dev/null))
-check_netlist = $(if $(filter %.v,$(call newest_stage,$(1))),$(1)/6_final.v,$(SCAN_DIR)/$(notdir $(1))/netlist.v)
+# A level's netlist is written from its newest stage database, the last stage of its latest flow run,
+# without the cells that carry no logic (taps, fill, decaps). The flow's own final netlist keeps its fill
+# cells, which the simulator has no model of, so it is not used. The checks never start a flow stage, so
+# no stage is a prerequisite, and the netlist is written again on every call.
+newest_stage = $(firstword $(shell ls -t $(wildcard $(addprefix $(1)/,$(addsuffix .odb,$(CHECK_STAGES)))) 2>/dev/null))
+check_netlist = $(SCAN_DIR)/$(notdir $(1))/netlist.v
 
 PART_CHECK_DB = $(call newest_stage,$(PART))
 TOP_CHECK_DB = $(call newest_stage,$(TOP))
