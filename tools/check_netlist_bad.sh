@@ -51,6 +51,20 @@ awk '
 expect_fail swap_trace tools/scan.sh rach_part "$out/swap" "$out/swap.v"
 expect_fail swap_shift env SCAN_TABLE="$out/good.hex" tools/scan.sh rach_part "$out/swap_shift" "$out/swap.v"
 
+# MULTIPLEXED REGISTER
+# The scan input of the top's first scan multiplexer (an asynchronous-clear register's way onto its chain)
+# is tied low, which the top's trace must reject.
+if [ -n "$top_netlist" ]; then
+  awk '!done && / \\scan_mux_/ { mux = 1 } mux && /\.A2\(/ { sub(/\.A2\([^)]*\)/, ".A2(1'"'"'b0)"); mux = 0; done = 1 } { print }' \
+    "$top_netlist" > "$out/mux.v"
+  if cmp -s "$top_netlist" "$out/mux.v"; then
+    echo "FAIL  the top's netlist has no scan multiplexer to cut"
+    result=1
+  else
+    expect_fail mux_trace tools/scan.sh rach_top "$out/mux" "$out/mux.v" "$netlist"
+  fi
+fi
+
 # CHANGED GATE
 # The first RVT XOR2 becomes an XNOR2, which the equivalence check must find. No answer (exit 2) would
 # not show that it finds the difference.
