@@ -189,7 +189,7 @@ include tools/checks.mk
 ci: ci-netlists
 .PHONY: ci-netlists
 ci-netlists: ci-flow
-	$(MAKE) eq-part eq-top scan-part
+	$(MAKE) eq-part eq-top scan-part scan-top
 
 # FLAT TIMING AND TARGETS
 include tools/checks_flat.mk
