@@ -74,11 +74,10 @@ set_max_delay 10000 -ignore_clock_latency -from [get_ports reg_rst_n]
 set_false_path -hold -from [get_ports reg_rst_n]
 
 # REGISTER BRIDGE CROSSINGS
-# The crossings stay asynchronous in shift mode, where the synchronizers, which have no scan flops, still capture.
-# The toggles into the first synchronizer stages are bounded to 680 ps as in functional mode and kept out of the
-# hold check.
-set_max_delay 680 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_cells u_reg_bridge.u_request_sync.stage1*]
-set_false_path -hold -from [get_clocks reg_clk] -to [get_cells u_reg_bridge.u_request_sync.stage1*]
+# The crossings stay asynchronous in shift mode, where the answer and ready synchronizers' scan flops still time
+# their data input. The toggles into those first stages are bounded to 680 ps as in functional mode and kept out
+# of the hold check. The request synchronizer has an asynchronous clear, so its first stage takes its data
+# through a scan multiplexer, which shift mode holds on the scan input: no path from reg_clk reaches it.
 set_max_delay 680 -ignore_clock_latency -from [get_clocks clk] -to [get_cells {u_reg_bridge.u_answer_sync.stage1* u_reg_bridge.u_ready_sync.stage1*}]
 set_false_path -hold -from [get_clocks clk] -to [get_cells {u_reg_bridge.u_answer_sync.stage1* u_reg_bridge.u_ready_sync.stage1*}]
 

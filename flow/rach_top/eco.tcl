@@ -19,7 +19,7 @@ set before [layout_snapshot]
 remove_fillers
 global_route -start_incremental
 match_top_latency SS {}
-repair_design_with_scan_enable
+repair_design_with_test_ports
 repair_timing -setup -setup_margin 5
 repair_timing -hold -hold_margin [expr {$hold_margin / 2.0}]
 

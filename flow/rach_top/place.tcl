@@ -64,7 +64,7 @@ save_stage 3_1_global
 # arm and partitions, so placement repairs setup as well, not only slew and load.
 estimate_parasitics -placement
 buffer_ports
-repair_design_with_scan_enable
+repair_design_with_test_ports
 repair_timing -setup
 detailed_placement
 improve_placement

@@ -15,7 +15,7 @@ global_route -congestion_report_file $build_dir/reports/route_congestion.rpt
 # REPAIR ON GLOBAL ROUTES
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_design_with_scan_enable
+repair_design_with_test_ports
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

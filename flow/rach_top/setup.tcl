@@ -78,13 +78,15 @@ proc read_top_timing_setup {sdc} {
   set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1e-10
 }
 
-# SCAN ENABLE
-# The functional constraints hold scan_en low, and the timer then leaves its net out of the repair of slew
-# and load. That repair runs with scan_en free, so its buffer tree meets the slew limit in shift as well.
-proc repair_design_with_scan_enable {} {
-  unset_case_analysis [get_ports scan_en]
+# TEST PORTS
+# The functional constraints hold scan_en and scan_mode low, and the timer then leaves their nets out of the
+# repair of slew and load, though sign-off still checks them. That repair runs with both free, so the
+# scan enable's buffer tree and the reset multiplexers' select (an INVx1 over 150 um to seven loads, 376 ps
+# at sign-off) meet the slew limit.
+proc repair_design_with_test_ports {} {
+  unset_case_analysis [get_ports {scan_en scan_mode}]
   repair_design
-  set_case_analysis 0 [get_ports scan_en]
+  set_case_analysis 0 [get_ports {scan_en scan_mode}]
 }
 
 # SCAN CHAINS
