@@ -715,6 +715,40 @@ estimate. It needs about 50 ps of hold on every input at every corner. We place 
 which keep its pins on a vertical edge. The kit's simulation model ORs a write into the old word and reads X when
 not enabled, so the project simulates with its own overwrite model of the macro.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit 7ab07ee (rtl/ as of that commit). A later change to rtl/ needs a reason from a report, a
+review or a failing test, and its commit message names it. The last change before the freeze took the register
+bridge's main-clock clear from the pin in test mode, after the top's scan shift simulation had found it cleared
+by its own chain.
+
+The outline at the freeze follows from a partition utilization of 62% over the synthesized cells plus 12% for
+taps, tree, repair and hold buffers (the Floorplan section's derivation, with the synthesized figures in place of
+the first estimate). Sign-off reads 64.4% on the routed partition, since the layout added more than the 12%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Size (um)
+     - Area (um2)
+   * - partition die
+     - 169.83 x 162.27
+     - 27,558
+   * - partition core
+     - 165.51 x 157.95
+     - 26,142
+   * - block die (bounding box)
+     - 388.476 x 505.440
+     - 196,351
+   * - notch (north-east)
+     - 174.798 x 151.200
+     - 26,430
+   * - block without the notch
+     -
+     - 169,922
+
 References
 ----------
 

@@ -216,3 +216,77 @@ Open points
   channels, and these are the worst setup paths after a reroute.
 - Hold is padded to 10 ps before the ECO and to 5 ps in it. Flat timing has read hold inside a block 4 to
   6 ps worse than the block alone.
+
+Third routed partition
+======================
+
+The sign-off of the second layout left 43 slew misses, dead nets under the scan output names, and a scan output
+budget of 10 ps that let the partition spend the whole cycle between a chain's last register and ``scan_out``;
+the top's tree stage then missed by up to 212 ps on those paths and gave up its setup repair. These runs (flow of
+commits 5189e5d to 44fdc3b, partition RTL of commit 362e1bb) take the partition through the whole flow again.
+
+Changes, in the order they were judged
+--------------------------------------
+
+- ``scan_out`` gets the 300 ps output budget and ``scan_in`` the 180 ps input budget of the other spine ports in the
+  functional mode (constraint budgets note).
+- The scan stitching removes the tie cell and the buffers behind it that held a scan output low.
+- Slew is repaired on global routes with a fifth of the limit in hand, and again after the hold buffers.
+- The band of 6.48 um above the SRAM row, where every SRAM net turns east out of its channel, keeps at most half
+  its area for cells during global placement. Before it, the global route had 592 gcell edges over their adjusted
+  capacity (up to 26 wires on 21 tracks at the mouths) and the detailed router detoured about 300 nets by more
+  than 50 um; a net of 29 um came out 115 um long.
+- The ECO swaps thresholds only. Its whole reroute had moved wires everywhere: on the third layout the worst setup
+  slack went from +1.7 ps after routing to -93 ps after the ECO (flow extraction) and the slew misses from 29 to
+  48, on the staging block's select nets that the repair had not touched.
+
+Results (flow extraction, SS setup and FF hold)
+-----------------------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Global route setup (ps)
+     - Route setup (ps)
+     - Final setup (ps)
+     - Final hold (ps)
+     - Slew misses after ECO
+     - Router DRC
+   * - part-route-4
+     - budgets, stitching, slew margin
+     - -107
+     - -63
+     - -48.8
+     - +5.4
+     - 56
+     - 0
+   * - part-route-5
+     - mouth band
+     - -15.8
+     - +1.7
+     - -44.3 (whole reroute in the ECO)
+     - +3.1
+     - 46
+     - 0
+   * - part-route-6
+     - ECO of threshold swaps only
+     - -15.8
+     - +1.7
+     - +1.7
+     - +4.3
+     - 16
+     - 0
+
+Runs that did not serve
+-----------------------
+
+- An ECO that routed again only the 300 nets that a slew repair with a 20% margin had touched swung between 12
+  and 43 router violations at the channel mouths for ten passes and was stopped.
+- An ECO round that buffered the 16 nets still over the slew limit after the threshold swaps routed clean and left
+  2 pins over the limit, but one of the new buffers drove a detoured wire and made a -55.6 ps setup path
+  (``read_word[152]`` to ``u_staging.samples[5528]``). A second round for those 2 nets did not converge (13 to 27
+  violations after seven passes) and was stopped. The committed ECO is part-route-6's.
+
+Part-route-6 was signed off as run signoff-2 (runs/signoff-2.rst).
