@@ -7,8 +7,7 @@ was then fixed. A second review of the settled interfaces found five more cases 
 and the interface specification carry every fix below.
 
 The last column names the testbench run (``+test=NAME``), the reference model self-check (``model/test_model.py``)
-or the layout run that covers the case. Pass or fail of each run is recorded with the runs, not here. The layout runs
-named in rows 8 and 11 and in the row not taken have not run yet.
+or the layout run that covers the case. Pass or fail of each run is recorded with the runs, not here.
 
 .. list-table::
    :header-rows: 1
@@ -82,8 +81,8 @@ named in rows 8 and 11 and in the row not taken have not run yet.
      - serious
      - One row of four SRAMs along a horizontal edge at the corner away from the spine, two mirrored pairs facing
        20 um escape channels, about 115 x 88 um, with the outline derived around it.
-     - Partition floorplan run with global route, macro legality and M2 to M5 overflow at the pin edges. Planned,
-       not run yet.
+     - Partition floorplan runs with global route, macro legality and M2 to M5 overflow at the pin edges, and the
+       routed partition (runs part-place and part-route).
    * - 9
      - A strongest lag at 3 put the CFAR exclusion at lags -5 to 11, so the divisor was wrong and reads fell into
        the previous sequence or into unwritten entries.
@@ -95,23 +94,23 @@ named in rows 8 and 11 and in the row not taken have not run yet.
        would read wrong data in simulation.
      - minor
      - The project's own overwrite model of the macro sits behind the wrapper.
-     - ``+test=traffic`` and ``+test=workload`` pass many windows through each bank in RTL. The same runs on the
-       netlist have not run yet.
+     - ``+test=traffic`` and ``+test=workload`` pass many windows through each bank in RTL, and in the sign-off
+       command's gate simulation on both levels' netlists (run signoff-2).
    * - 11
      - The cross-spine budget assumed SLVT. In RVT at SS clock to output is 101 to 122 ps, not 60, and a 5% data
        derate adds more.
      - minor
      - The budget is taken in RVT with the data derate and still closes, as the specification's cross-spine
        budget shows.
-     - ``report_checks`` through ``nrg_in_data`` at SS on the placed pair. Planned, not run yet.
+     - Flat timing of the routed block through ``nrg_in_data`` of both pairs at every corner (run flat-timing).
    * - not taken
      - The port budgets were said to lose the full partition insertion delay of about 350 ps, more than the 340 ps
        output budget.
      - none
      - No fault. Port budgets count from the mean clock arrival at the port registers, so the insertion delay
        cancels. What remains is that port registers sit within 30 ps of that mean, which is now stated.
-     - ``report_clock_latency`` on the port registers against the mean, and ``report_checks`` from every input and
-       to every output at SS and FF. Planned, not run yet.
+     - Port register arrivals against the mean in flat timing at every corner (run flat-timing), and the port
+       budgets in the sign-off command's timing at both levels (run signoff-2).
    * - A
      - A window without its ``tlast`` followed by a good window of 320 beats. The writer dropped the second window
        to its ``tlast`` without a bank turn, so that antenna fell a window behind the others.

@@ -289,4 +289,9 @@ Runs that did not serve
   (``read_word[152]`` to ``u_staging.samples[5528]``). A second round for those 2 nets did not converge (13 to 27
   violations after seven passes) and was stopped. The committed ECO is part-route-6's.
 
+- A slew margin of 40% in place of 20% on global routes (from part-route-6's tree stage) left as many pins over
+  the limit after the last global-route repair (28) and took setup on global routes from -15.8 to -51.0 ps. The
+  misses are not short of margin: they come back with each reroute at the mouths. The trial was stopped before
+  detailed routing.
+
 Part-route-6 was signed off as run signoff-2 (runs/signoff-2.rst).

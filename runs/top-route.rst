@@ -91,3 +91,42 @@ across the spine and the arm to the west edge, which the first top layout met by
 views they miss before any ECO. The CFAR paths missed by 2.3 ps at the same stage of the first layout and by
 50 to 65 ps here, which points at the denser grid over the arm taking routing tracks there (the new M7 straps use
 about a quarter of M7 over the memories). Neither has been diagnosed further.
+
+Top on the third partition's views
+==================================
+
+The guard's misses at top-route-5 had one cause. The partition's functional budget for ``scan_out`` was a nominal
+10 ps, so the partition's view gave 746 to 764 ps from its clock pin to ``scan_out`` (the chain's last flop could
+sit anywhere), and the top's tree stage judged the target out of reach (RSZ-9960) and took back its whole setup
+repair, the CFAR paths with it. With the spine ports' budgets on the scan ports (300 ps out, 180 ps in), the top
+routed in the first attempt.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Setup at SS (ps)
+     - Hold at FF (ps)
+     - Router DRC
+   * - top-route-6
+     - scan port budgets in the partition; scan multiplexers for the 38 registers with an asynchronous clear;
+       the register bridge's main-clock clear taken from the pin in test mode (RTL)
+     - +16.8 after the ECO (flow); +14.6 at sign-off
+     - +11.6 (flow); +11.0 at sign-off
+     - 0
+   * - top-route-7
+     - slew repair with ``scan_mode`` free
+     - +11.7 after the ECO (flow)
+     - +10.7 (flow)
+     - 0
+
+A first build with the new budgets and the scan multiplexers, before the RTL change, read +20.0 ps setup and
++10.5 ps hold after routing; its whole run was stopped once the top's scan shift simulation had found the bridge's
+clear (runs/signoff-2.rst).
+
+The whole run on top-route-6 (runs/signoff-2.rst) read 8 slew misses of 376 ps on the reset multiplexers'
+select. The functional constraints hold ``scan_mode`` low, so the flow's slew repair had left the INVx1 that drives
+that select over 150 um to seven loads. The repair now frees ``scan_mode`` as it already freed ``scan_en``.
+
+The top's whole flow from floorplan to GDS takes under five minutes at 8 threads, most of it in detailed routing.

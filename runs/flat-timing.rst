@@ -1,0 +1,79 @@
+Flat timing
+===========
+
+``make flat-timing`` (tools/flat_timing.sh with scripts/flat_timing.tcl) times the whole block flat: the top's final
+netlist and parasitics with each partition's final netlist and parasitics read under its four instances
+(``read_spef -path``), with the top's constraints, in both modes at SS, TT and FF. It judges setup and hold, the
+cross-spine neighbour add (the tail's ``nrg_in_data`` ends against the head's ``nrg_out_data`` registers), the
+insertion delay at every register (at most 646 ps), the skew over both levels (at most 120 ps), the spread of the
+H-tree's five taps (at most 15 ps) and the port registers' distance from the mean arrival (at most 30 ps). The SDC
+sets no clock slew limit, so clock-path slew is not measured here.
+
+Run on the final layouts of part-route-6 and top-route-7 (flow's extraction, one SPEF for every corner; 1 minute 36
+seconds at 4 threads). Every item passed (FLAT TIMING PASS).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - Setup (ps)
+     - Hold (ps)
+     - Cross-spine setup / hold (ps)
+     - Insertion (ps)
+     - Skew (ps)
+     - Tap spread (ps)
+     - Port registers from the mean (ps)
+   * - func SS
+     - +1.7
+     - +27.1
+     - +53.5 / +131.6
+     - 373.2
+     - 25.7
+     - 6.8
+     - 6.3
+   * - func TT
+     - +108.8
+     - +17.2
+     - +232.2 / +85.5
+     - 294.4
+     - 23.0
+     - 5.5
+     - 5.8
+   * - func FF
+     - +150.4
+     - +8.6
+     - +329.4 / +58.7
+     - 253.5
+     - 23.2
+     - 4.9
+     - 5.6
+   * - shift SS
+     - +372.3
+     - +27.1
+     - +9,373 / +131.6
+     - 
+     - 
+     - 
+     - not judged in shift
+   * - shift FF
+     - +536.9
+     - +8.6
+     - +9,649 / +58.7
+     - 
+     - 
+     - 
+     - not judged in shift
+
+Excerpt (func SS)::
+
+    func SS  PASS  setup SS                   worst 1.7 ps; asynchronous 149.8, path delay 287.3, clk 1.7, reg_clk 2261.8
+    func SS  PASS  hold SS                    worst 27.1 ps; asynchronous 66.5, clk 27.1, reg_clk 54.8
+    func SS  PASS  cross-spine u_part_nw      -> u_part_ne: setup 53.5 ps over 192 ends; hold 132.4 ps over 192 ends
+    func SS  PASS  insertion delay            late 373.2 ps at u_part_nw/g_memory[1].memory_data[69]$_DFF_P_/CLK (at most 646), 61046 registers
+    func SS  PASS  clock skew                 25.7 ps over both levels (at most 120), mean 331.7
+    func SS  PASS  tap spread                 6.8 ps (at most 15)
+    func SS  PASS  port registers             1219 on clk ports, farthest -6.3 ps from the mean 331.7 (within 30)
+
+The worst setup (+1.7 ps) lies inside the partitions, from ``u_staging.samples[3591]`` into an engine's adder tree,
+where the partition's own sign-off reads +2.1 ps over all its paths. The worst hold flat is +8.6 ps at FF, and the
+partition's own sign-off reads +5.0 ps.
