@@ -17,15 +17,22 @@ PART_RTL := $(addprefix rtl/,rach_pkg.sv rach_part.sv rach_window_writer.sv rach
 TOP_RTL := rtl/rach_pkg.sv $(sort $(filter-out rtl/rach_pkg.sv,$(wildcard rtl/*.sv)))
 COMMON := flow/common/setup.tcl flow/common/scan.tcl
 
-.PHONY: all rach_part rach_top FORCE \
+.PHONY: all handoff rach_part rach_top FORCE \
 	part-synth part-floorplan part-place part-cts part-route part-eco part-final part-abstract \
 	top-synth top-floorplan top-place top-cts top-route
 .DELETE_ON_ERROR:
 
-all: rach_part
+# HAND-OFF VIEWS
+# GDS, LEF, Liberty for each corner, netlist, SPEF and SDC of the partition, and GDS, netlist and SPEF of the top.
+# The top's make starts after the partition's, since it picks the partition views that exist then.
+all: handoff
 
-rach_part: part-place
-rach_top: top-place
+handoff:
+	$(MAKE) part-final part-abstract
+	$(MAKE) top-final top-gds
+
+rach_part: part-final part-abstract
+rach_top: handoff
 
 # STAMPS
 # Each stage depends on a stamp that holds the hash of its inputs and its command. The stamp is rewritten
@@ -138,8 +145,8 @@ include flow/rach_top.mk
 FORCE:
 
 # README PICTURE
-# A small copy of the top's newest layout picture, committed for readers of the repository.
-README_PICTURE_SOURCE ?= $(TOP)/place.png
+# A small copy of the top's routed layout picture, committed for readers of the repository.
+README_PICTURE_SOURCE ?= $(TOP)/route.png
 doc/layout.png: $(README_PICTURE_SOURCE)
 	convert $< -resize 480x $@
 
@@ -204,6 +211,7 @@ SIGNOFF_STEPS := \
 	"signoff run signoff/rach_part.toml -j $(SIGNOFF_JOBS)" \
 	"$(MAKE) top-final top-gds" \
 	"signoff run signoff/rach_top.toml -j $(SIGNOFF_JOBS)" \
+	"$(MAKE) top-ir" \
 	"$(MAKE) flat-timing" \
 	"$(MAKE) targets" \
 	"$(MAKE) scan-part scan-top" \
