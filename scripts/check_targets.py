@@ -457,7 +457,11 @@ def main():
         figures.update(report.get("checks", {}).get("ir", {}).get("figures", {}))
         if "ir_drop_pct" not in figures:
             return None, f"{name} not run (no ir_drop_pct in {report_file})"
-        return float(figures["ir_drop_pct"]), None
+        # A check's own figures carry their value in an entry of their own
+        figure = figures["ir_drop_pct"]
+        if isinstance(figure, dict):
+            figure = figure.get("value")
+        return float(figure), None
 
     def ir_split():
         part_drop, part_problem = ir_figure(PART_REPORT, "rach_part")
