@@ -77,6 +77,36 @@ estimates unless the row says sign-off; area is standard-cell area without the m
      - 0
      - 11,165
      - `part-route <part-route.rst>`_
+   * - part-route-4
+     - rach_part
+     - final, views
+     - -48.8 (flow, final)
+     - not kept
+     - +5.4
+     - 626 gcell tracks over the adjusted capacity
+     - 0
+     - 11,193
+     - `part-route <part-route.rst>`_
+   * - part-route-5
+     - rach_part
+     - final, views
+     - -44.3 (flow, final)
+     - not kept
+     - +3.1
+     - not kept
+     - 0
+     - not kept
+     - `part-route <part-route.rst>`_
+   * - part-route-6
+     - rach_part
+     - final, views, GDS, sign-off
+     - +1.7 (flow); +2.1 (sign-off)
+     - 0
+     - +4.3 (flow); +5.0 (sign-off)
+     - 217 gcell tracks over the adjusted capacity
+     - 0
+     - 11,108
+     - `part-route <part-route.rst>`_
    * - top-place-1
      - rach_top
      - detailed placement
@@ -137,6 +167,26 @@ estimates unless the row says sign-off; area is standard-cell area without the m
      - not run
      - not kept
      - `top-route <top-route.rst>`_
+   * - top-route-6
+     - rach_top
+     - final, GDS, sign-off
+     - +16.8 (flow, final); +14.6 (sign-off)
+     - 0
+     - +11.6 (flow); +11.0 (sign-off)
+     - not kept
+     - 0
+     - 5,949
+     - `top-route <top-route.rst>`_
+   * - top-route-7
+     - rach_top
+     - final, GDS, sign-off
+     - +11.7 (flow, final)
+     - 0
+     - +10.7 (flow)
+     - 0
+     - 0
+     - not kept
+     - `top-route <top-route.rst>`_
    * - signoff-1
      - both
      - whole sign-off runs
@@ -147,3 +197,13 @@ estimates unless the row says sign-off; area is standard-cell area without the m
      - partition 0 router violations, DRC clean; top DRC not finished
      - partition 11,166
      - `signoff-1 <signoff-1.rst>`_
+   * - signoff-2
+     - both
+     - whole sign-off runs
+     - partition +2.1
+     - 
+     - partition +5.0
+     - 
+     - partition and top: 0 router violations, DRC clean
+     - partition 11,108
+     - `signoff-2 <signoff-2.rst>`_

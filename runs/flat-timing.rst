@@ -77,3 +77,61 @@ Excerpt (func SS)::
 The worst setup (+1.7 ps) lies inside the partitions, from ``u_staging.samples[3591]`` into an engine's adder tree,
 where the partition's own sign-off reads +2.1 ps over all its paths. The worst hold flat is +8.6 ps at FF, and the
 partition's own sign-off reads +5.0 ps.
+
+With the sign-off runs' parasitics
+----------------------------------
+
+``make flat-timing FLAT_SOURCE=signoff`` reads each level's netlist and per-corner SPEF from its whole sign-off run
+(runs/signoff-2.rst) in place of the flow's files (1 minute 55 seconds at 4 threads). Every item passed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - Setup (ps)
+     - Hold (ps)
+     - Cross-spine setup / hold (ps)
+     - Insertion (ps)
+     - Skew (ps)
+     - Tap spread (ps)
+     - Port registers from the mean (ps)
+   * - func SS
+     - +7.8
+     - +26.5
+     - +62.8 / +129.8
+     - 374.7
+     - 26.4
+     - 6.8
+     - 7.8
+   * - func TT
+     - +110.7
+     - +16.8
+     - +238.5 / +84.2
+     - 296.2
+     - 24.6
+     - 5.5
+     - 6.0
+   * - func FF
+     - +152.8
+     - +8.2
+     - +330.9 / +57.8
+     - 255.6
+     - 24.7
+     - 4.9
+     - 5.2
+   * - shift SS
+     - +378.3
+     - +26.5
+     - +9,383 / +129.8
+     - 374.7
+     - 26.4
+     - 6.8
+     - not judged in shift
+   * - shift FF
+     - +539.5
+     - +8.2
+     - +9,651 / +57.8
+     - 255.6
+     - 24.7
+     - 4.9
+     - not judged in shift

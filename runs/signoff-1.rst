@@ -39,7 +39,7 @@ Diagnosis and what followed:
   a clocked block did not change it, and neither did starting the bench's clock low by declaration. Open.
 
 Top trial (``signoff run signoff/rach_top.toml -j 4``, stopped after 53 minutes in DRC)
---------------------------------------------------------------------------------------
+---------------------------------------------------------------------------------------
 
 ::
 
