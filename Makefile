@@ -156,7 +156,7 @@ doc/layout.png: $(README_PICTURE_SOURCE)
 SIGNOFF_FUNCTION := lock,design,bench,mutants,coverage
 CHECK_FLOORPLAN := QT_QPA_PLATFORM=offscreen openroad -exit -no_splash scripts/check_floorplan.tcl
 
-.PHONY: ci ci-model ci-function ci-flow ci-route ci-early ci-checks
+.PHONY: ci ci-model ci-function ci-flow ci-route ci-early ci-checks ci-floorplan
 
 ci: ci-model ci-function ci-flow ci-route ci-early ci-checks
 
@@ -184,12 +184,16 @@ ci-early: ci-flow
 	signoff run signoff/rach_part.toml --early $(PART)/3_place.def --out $(BUILD)/signoff/ci_part_early -j $(THREADS)
 	signoff run signoff/rach_top.toml --early $(TOP)/3_place.def --out $(BUILD)/signoff/ci_top_early -j $(THREADS)
 
+# The floorplan check runs in a make of its own, which finds the partition views that the flow has written.
 ci-checks: ci-flow
-	CHECK_LEVEL=rach_part CHECK_DEF=$(PART)/3_place.def $(CHECK_FLOORPLAN)
-	CHECK_LEVEL=rach_top CHECK_DEF=$(TOP)/3_place.def CHECK_LEFS=$(TOP_ABSTRACT)/rach_part.lef $(CHECK_FLOORPLAN)
+	$(MAKE) ci-floorplan
 	tests/check_floorplan_bad.sh
 	scripts/xcheck.sh
 	scripts/xcheck.sh --bad
+
+ci-floorplan:
+	CHECK_LEVEL=rach_part CHECK_DEF=$(PART)/3_place.def $(CHECK_FLOORPLAN)
+	CHECK_LEVEL=rach_top CHECK_DEF=$(TOP)/3_place.def CHECK_LEFS=$(PART_VIEW_DIR)/rach_part.lef $(CHECK_FLOORPLAN)
 
 # NETLIST CHECKS
 include tools/checks.mk
