@@ -64,7 +64,8 @@ with twelve runs, mutants and coverage; constraints for both modes at both level
 with no router DRC violation and streamed to GDS; partition views per corner, each in a session of its own; the
 scripted H-tree; 36 scan chains that hold every register, with a shift simulation through all of them; flat timing
 across both levels in both modes at every corner; equivalence, the scan shift simulations, the floorplan check,
-the four-state check and the route gate in CI, with both levels built through detailed routing.
+the four-state check and the route gate in CI, with both levels built through detailed routing. A clean clone of
+commit bf2370d passed CI (`.ci/run`, which calls `make ci`) in 32 minutes with an empty HOME.
 
 Open (each in signoff/pending with its figure):
 
@@ -107,6 +108,6 @@ in `$FLOW_HOME`, Verilator, Python 3 with NumPy, and the `signoff` command, whic
 | flow/, Makefile | layout scripts by level and stage |
 | tools/ | everything that names the synthesis, layout, simulation and equivalence tools |
 | signoff/, designs/ | sign-off configurations, locked limits, open items and design descriptions |
-| scripts/ | own checks (floorplan and scan targets, flat timing, targets, netlist scripts) |
+| scripts/, tests/ | own checks (floorplan and scan targets, flat timing, targets, route gate, netlist scripts) and their planted-fault tests |
 | doc/ | specification, interface, review table |
 | runs/ | run table, run records and the recorded sign-off figures |
