@@ -22,7 +22,6 @@ PART_CHECK_DB = $(call newest_stage,$(PART))
 TOP_CHECK_DB = $(call newest_stage,$(TOP))
 PART_CHECK_NETLIST = $(call check_netlist,$(PART))
 TOP_CHECK_NETLIST = $(call check_netlist,$(TOP))
-written = $(filter $(SCAN_DIR)/%,$(1))
 
 $(SCAN_DIR)/rach_part/netlist.v: FORCE
 	@test -n "$(PART_CHECK_DB)" || { echo "no stage database in $(PART)"; exit 1; }
@@ -38,25 +37,25 @@ $(SCAN_DIR)/rach_top/netlist.v: FORCE
 
 # SCAN SHIFT
 # The top's chains 0 to 31 run through the partition's netlist, one copy for each instance.
-scan-part: $(call written,$(PART_CHECK_NETLIST))
+scan-part: $(PART_CHECK_NETLIST)
 	tools/scan.sh rach_part $(SCAN_DIR)/rach_part $(PART_CHECK_NETLIST)
 
-scan-top: $(call written,$(TOP_CHECK_NETLIST) $(PART_CHECK_NETLIST))
+scan-top: $(TOP_CHECK_NETLIST) $(PART_CHECK_NETLIST)
 	tools/scan.sh rach_top $(SCAN_DIR)/rach_top $(TOP_CHECK_NETLIST) $(PART_CHECK_NETLIST)
 
 # EQUIVALENCE
 # The top's reference reads x at index 15 of the 15-entry result store, which the read pointer never
 # reaches after reset, and x as a register's next value where no case item matches and the register
 # holds. An x of the top's reference may therefore take any value; with free x the check has no answer.
-eq-part: $(call written,$(PART_CHECK_NETLIST))
+eq-part: $(PART_CHECK_NETLIST)
 	EQ_ROOT=$(EQ_ROOT) EQ_THREADS=$(CHECK_THREADS) EQ_BUDGET_S=3600 \
 		tools/eqcheck.sh rach_part $(PART_CHECK_NETLIST) "$(PART_RTL)" clk
 
-eq-top: $(call written,$(TOP_CHECK_NETLIST))
+eq-top: $(TOP_CHECK_NETLIST)
 	EQ_ROOT=$(EQ_ROOT) EQ_THREADS=$(CHECK_THREADS) EQ_BUDGET_S=3600 EQ_GOLDEN_X=dont_care \
 		tools/eqcheck.sh rach_top $(TOP_CHECK_NETLIST) "$(TOP_RTL)" "clk reg_clk" rach_part
 
 # PLANTED FAULTS
-checks-bad: $(call written,$(PART_CHECK_NETLIST) $(TOP_CHECK_NETLIST))
+checks-bad: $(PART_CHECK_NETLIST) $(TOP_CHECK_NETLIST)
 	EQ_THREADS=$(CHECK_THREADS) tools/check_netlist_bad.sh $(PART_CHECK_NETLIST) "$(PART_RTL)" \
 		$(TOP_CHECK_NETLIST) "$(TOP_RTL)"
