@@ -107,6 +107,26 @@ estimates unless the row says sign-off; area is standard-cell area without the m
      - 0
      - 11,108
      - `part-route <part-route.rst>`_
+   * - part-eco-trial
+     - rach_part
+     - ECO rounds on part-route-6 (stopped)
+     - -55.6 (flow, one new buffer's detoured wire)
+     - not kept
+     - +4.3
+     - not kept
+     - 0 after round 1; 13 to 27 in round 2, not converging
+     - not kept
+     - `part-route <part-route.rst>`_
+   * - part-route-margin
+     - rach_part
+     - global route with a 40% slew margin (stopped)
+     - -51.0 (global-route estimate)
+     - not kept
+     - +3.3 (global-route estimate)
+     - 211 gcell tracks over the adjusted capacity
+     - not run
+     - not kept
+     - `part-route <part-route.rst>`_
    * - top-place-1
      - rach_top
      - detailed placement
@@ -199,11 +219,21 @@ estimates unless the row says sign-off; area is standard-cell area without the m
      - `signoff-1 <signoff-1.rst>`_
    * - signoff-2
      - both
-     - whole sign-off runs
-     - partition +2.1
+     - whole sign-off runs (the top's first run on top-route-6 failed on 8 slew pins and two exceptions)
+     - partition +2.1; top +16.4
      - 
-     - partition +5.0
+     - partition +5.0; top +10.4
      - 
      - partition and top: 0 router violations, DRC clean
      - partition 11,108
      - `signoff-2 <signoff-2.rst>`_
+   * - flat-timing
+     - both, flat
+     - final netlists with the flow's and with the sign-off runs' parasitics
+     - +1.7 (flow); +7.8 (sign-off parasitics)
+     - 
+     - +8.6 (flow); +8.2 (sign-off parasitics)
+     - 
+     - 
+     - 
+     - `flat-timing <flat-timing.rst>`_
