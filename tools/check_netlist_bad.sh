@@ -2,15 +2,21 @@
 # Usage: tools/check_netlist_bad.sh PART_NETLIST "PART RTL FILES" [TOP_NETLIST "TOP RTL FILES"]
 # Three faults are planted in copies of the partition's netlist, and the scan shift test and the
 # equivalence check must reject each of them. A changed gate in the top's netlist must fail the top's
-# equivalence check too, which lets an x of the reference take any value.
+# equivalence check too, which lets an x of the reference take any value. BAD_DIR (default
+# build/scan/bad) takes the copies and their logs.
 set -u
 cd "$(dirname "$0")/.."
 netlist=$1
 sources=$2
 top_netlist=${3:-}
 top_sources=${4:-}
-out=build/scan/bad
+out=${BAD_DIR:-build/scan/bad}
 mkdir -p "$out"
+
+# The equivalence runs go below EQ_ROOT/bad, by default in the checkout's build folder with its links
+# resolved, because eqcheck refuses a path through a symbolic link.
+mkdir -p build
+eq_bad=${EQ_ROOT:-$(cd build && pwd -P)/eq}/bad
 result=0
 
 # expect_fail NAME COMMAND...
@@ -86,7 +92,7 @@ change_gate() {
     result=1
     return
   fi
-  expect_fail "$name" env EQ_ROOT="${EQ_ROOT:-/var/cache/pinfish/build/eq}/bad" "$@" \
+  expect_fail "$name" env EQ_ROOT="$eq_bad" "$@" \
     tools/eqcheck.sh "$level" "$out/$name.v" "$rtl" "$clocks" "$boxes"
   if ! grep -q 'eqcheck exit 1 ' "$out/$name.log"; then
     echo "FAIL  $name did not end as not equivalent"

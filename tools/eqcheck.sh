@@ -1,14 +1,19 @@
 #!/bin/sh
 # Usage: tools/eqcheck.sh LEVEL NETLIST "RTL FILES" "CLOCKS" ["BLACKBOXES"]
-# EQ_ROOT (default /var/cache/pinfish/build/eq) must be a real folder: eqcheck refuses a path through a
-# symbolic link and inputs in its working folder, so the inputs lie in LEVEL/in below it.
+# EQ_ROOT (default eq in the checkout's build folder, its links resolved) must be a real folder: eqcheck
+# refuses a path through a symbolic link and inputs in its working folder, so the inputs lie in LEVEL/in below it.
 set -u
 level=${1:?level}
 netlist=$2
 sources=$3
 clocks=$4
 blackboxes=${5:-}
-root=${EQ_ROOT:-/var/cache/pinfish/build/eq}
+if [ -z "${EQ_ROOT:-}" ]; then
+  build=$(dirname "$0")/../build
+  mkdir -p "$build"
+  EQ_ROOT=$(cd "$build" && pwd -P)/eq
+fi
+root=$EQ_ROOT
 work=$root/$level
 threads=${EQ_THREADS:-4}
 budget=${EQ_BUDGET_S:-3600}
