@@ -33,7 +33,7 @@ module rach_part
   logic [1:0]   bank_free;
   logic [3:0]   write_select;
   logic [7:0]   write_address;
-  logic [127:0] write_data;
+  logic [1:0][127:0] write_data;
 
   rach_window_writer u_writer (
     .clk           (clk),
@@ -117,7 +117,7 @@ module rach_part
 
     always_ff @(posedge clk) begin
       memory_address <= write_select[memory] ? write_address : read_address;
-      memory_data <= write_data;
+      memory_data <= write_data[memory / 2];
     end
 
     rach_sram_256x128 u_sram (

@@ -14,7 +14,7 @@ module rach_window_writer
   output logic         smp_error,
   output logic [3:0]   write_select,
   output logic [7:0]   write_address,
-  output logic [127:0] write_data
+  output logic [1:0][127:0] write_data // one copy for each bank
 );
 
   localparam int BEAT_WIDTH = $clog2(WINDOW_BEATS);
@@ -23,15 +23,19 @@ module rach_window_writer
   // INPUT AND HOLD REGISTERS
   // The input register takes every beat. A beat that meets a full bank moves to the hold register, and
   // smp_tready stays low until the hold register is empty again, so no beat is lost.
-  logic [127:0] input_data;
-  logic         input_last;
-  logic         input_valid;
-  logic [127:0] hold_data;
-  logic         hold_last;
-  logic         hold_valid;
+  //
+  // The data registers and the hold select are kept once for each bank. Each copy feeds only the memory
+  // registers in its own bank's escape channel, so no data net of the writer reaches both channel mouths.
+  logic [1:0][127:0] input_data;
+  logic              input_last;
+  logic              input_valid;
+  logic [1:0][127:0] hold_data;
+  logic              hold_last;
+  logic              hold_valid;
+  logic [1:0]        hold_select; // copies of hold_valid
 
   always_ff @(posedge clk) begin
-    input_data <= smp_tdata;
+    input_data <= {2{smp_tdata}};
     input_last <= smp_tlast;
   end
 
@@ -41,7 +45,10 @@ module rach_window_writer
 
   assign head_valid = hold_valid || input_valid;
   assign head_last = hold_valid ? hold_last : input_last;
-  assign write_data = hold_valid ? hold_data : input_data;
+
+  for (genvar bank = 0; bank < 2; bank++) begin : g_bank_data
+    assign write_data[bank] = hold_select[bank] ? hold_data[bank] : input_data[bank];
+  end
 
   // WRITER STATE
   logic                  write_bank;
@@ -130,6 +137,7 @@ module rach_window_writer
     if (!rst_n) begin
       input_valid <= 1'b0;
       hold_valid <= 1'b0;
+      hold_select <= '0;
       blocked <= 1'b0;
       smp_tready <= 1'b0;
       write_bank <= 1'b0;
@@ -142,6 +150,7 @@ module rach_window_writer
     end else begin
       input_valid <= smp_tvalid && smp_tready;
       hold_valid <= hold_valid_next;
+      hold_select <= {2{hold_valid_next}};
       blocked <= blocked_next;
       smp_tready <= !blocked_next && !hold_valid_next;
       write_bank <= write_bank_next;
@@ -156,13 +165,24 @@ module rach_window_writer
 
   always_ff @(posedge clk) begin
     if (!hold_valid && input_valid) begin
-      hold_data <= input_data;
       hold_last <= input_last;
+    end
+  end
+
+  for (genvar bank = 0; bank < 2; bank++) begin : g_hold_data
+    always_ff @(posedge clk) begin
+      if (!hold_select[bank] && input_valid) begin
+        hold_data[bank] <= input_data[bank];
+      end
     end
   end
 
   // BLOCKED REGISTER
   blocked_register: assert property (@(posedge clk) disable iff (!rst_n)
     blocked == (win_ready[write_bank] && (!dropping || drop_count == LAST_BEAT)));
+
+  // BANK COPIES
+  hold_select_copies: assert property (@(posedge clk) disable iff (!rst_n)
+    hold_select == {2{hold_valid}});
 
 endmodule
