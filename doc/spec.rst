@@ -723,9 +723,17 @@ review or a failing test, and its commit message names it. The last change befor
 bridge's main-clock clear from the pin in test mode, after the top's scan shift simulation had found it cleared
 by its own chain.
 
-The outline at the freeze follows from a partition utilization of 62% over the synthesized cells plus 12% for
-taps, tree, repair and hold buffers (the Floorplan section's derivation, with the synthesized figures in place of
-the first estimate). Sign-off reads 64.4% on the routed partition, since the layout added more than the 12%.
+The outline at the freeze followed from a partition utilization of 62% over the synthesized cells plus 12% for
+taps, tree, repair and hold buffers. The routed partition then read 64.4% (run signoff-2), since the layout added
+more than the 12%: 16,836 um2 of cells, taps and SRAMs over a core of 26,142 um2.
+
+The outline is now derived from that routed figure. At 62% the partition needs a core of 27,155 um2. On the site
+grid (0.054 um) and the row grid (0.27 um) that is 168.696 x 160.92 um, and with the 2.16 um margins a die of
+173.016 x 165.24 um (28,589 um2). The block follows from the top floorplan's own rule: two partitions and the
+40.176 um spine across the body with 4.32 um margins give 394.848 um, and 1.3 times that on the 2.16 um grid gives
+514.08 um (202,984 um2). The limits hold the die at most 28,600 um2 for the partition and 203,000 um2 for the
+block, which is the outline at which the routed partition reads 62%. The 3.19 um of added partition width go to
+the two escape channels (21.6 um each), the 2.97 um of added height to the logic above the SRAM row.
 
 .. list-table::
    :header-rows: 1
@@ -734,20 +742,26 @@ the first estimate). Sign-off reads 64.4% on the routed partition, since the lay
      - Size (um)
      - Area (um2)
    * - partition die
-     - 169.83 x 162.27
-     - 27,558
+     - 173.016 x 165.24
+     - 28,589
    * - partition core
-     - 165.51 x 157.95
-     - 26,142
+     - 168.696 x 160.92
+     - 27,146
    * - block die (bounding box)
-     - 388.476 x 505.440
-     - 196,351
+     - 394.848 x 514.080
+     - 202,984
    * - notch (north-east)
-     - 174.798 x 151.200
-     - 26,430
+     - 177.660 x 153.360
+     - 27,246
    * - block without the notch
      -
-     - 169,922
+     - 175,738
+
+One RTL change was made after the freeze. The window writer keeps its data registers and its hold select once
+for each bank, so that each copy feeds only the memory registers in its own escape channel. Before it, each data
+net ran from one register to both channel mouths, and the routed partition's slew misses, its worst setup paths
+(from the hold select to the memory data registers) and the ECO's unrouted nets all sat on those nets at the
+mouths (runs part-route-6 and signoff-2).
 
 References
 ----------

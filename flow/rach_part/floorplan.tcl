@@ -8,11 +8,11 @@ link_design $design
 read_timing_setup $sdc_file
 
 # OUTLINE
-# Synthesis gave 8,661 um2 of cells with 10,712 flops (781 um2 more as scan flops) beside 5,618 um2 of SRAMs.
-# With 12% more for taps, tree, repair and hold buffers the cells take 10,574 um2, so 62% asks for 26,100 um2
-# of core: 165.5 x 158.0 um, which leaves 52 um of logic beside the 113 um of the SRAM row and its halo.
-set core_width 165.51
-set core_height 157.95
+# The routed partition of the frozen outline held 16,836 um2 of cells, taps and SRAMs in a core of 26,142 um2
+# (64.4%), so 62% asks for 27,155 um2: 168.70 x 160.92 um on the site and row grid. The 3.19 um of added
+# width widen both escape channels, and the logic keeps 52 um beside the 114 um of the SRAM row and its halo.
+set core_width 168.696
+set core_height 160.92
 set margin 2.16
 initialize_floorplan -site $site \
   -die_area [list 0 0 [expr {$core_width + 2 * $margin}] [expr {$core_height + 2 * $margin}]] \
@@ -21,7 +21,8 @@ source $platform_dir/openRoad/make_tracks.tcl
 
 # SRAM ROW
 # Two mirrored pairs along the south edge at the west corner, away from the spine. In each pair the
-# pin edges face a 20 um escape channel that opens north toward the staging logic. Only R0 and MY are
+# pin edges face a 21.6 um escape channel that opens north toward the staging logic. The memory registers
+# fill 8.8 um from each pin edge, and the 4 um between them carry the channel's wires north. Only R0 and MY are
 # used, because they keep the M4 pins on their tracks.
 #
 # The row stands 4.32 um above the core's south edge. With the row on the edge, the router took the
@@ -42,7 +43,7 @@ if {[llength $srams] != 4} {
 
 set sram_width 16.72
 set sram_height 84.0
-set channel 20.0
+set channel 21.6
 set pair_gap 4.32 ;# two halos, so no row lies between the backs of the pairs
 set halo 2.16
 set corridor 4.32
