@@ -64,10 +64,10 @@
       "+test=bursts",
       "+test=traffic +seed=1",
       "+test=backpressure +seed=2",
-      "+test=head_only",
-      "+test=fullscale",
+      "+test=energy",
       "+test=tlast",
       "+test=seqcommit",
+      "+test=regs",
       "+test=regs +reg_period_ns=2",
       "+test=reset_main",
       "+test=reset_reg",
