@@ -23,13 +23,14 @@ COMMON := flow/common/setup.tcl flow/common/scan.tcl
 .DELETE_ON_ERROR:
 
 # HAND-OFF VIEWS
-# GDS, LEF, Liberty for each corner, netlist, SPEF and SDC of the partition, and GDS, netlist and SPEF of the top.
-# The top's make starts after the partition's, since it picks the partition views that exist then.
+# Both levels to their final views, then the hand-off folder (build/handoff) with its manifest. The top's make
+# starts after the partition's, since it picks the partition views that exist then.
 all: handoff
 
 handoff:
 	$(MAKE) part-final part-abstract
 	$(MAKE) top-final top-gds
+	$(MAKE) handoff-views
 
 rach_part: part-final part-abstract
 rach_top: handoff
@@ -134,6 +135,7 @@ $(PART)/rach_part_ff.lib: $(PART)/abstract.sha
 
 # TOP STAGES
 include flow/rach_top.mk
+include flow/handoff.mk
 
 # PICTURES
 %/place.png: %/3_place.odb flow/common/picture.tcl

@@ -412,6 +412,12 @@ port's ready or valid is high.
 Requests that meet
 ------------------
 
+Wherever two requests can meet on one register, bank, queue or port, the tables below give the outcome. Where the
+order is free, the row says so, and either outcome is correct.
+
+Registers and searches
+~~~~~~~~~~~~~~~~~~~~~~
+
 .. list-table::
    :header-rows: 1
 
@@ -420,37 +426,64 @@ Requests that meet
    * - THRESH_FACTOR or TA_REF written during a search
      - each window uses the values held in the cycle of its heads' ``search_start``, snapshotted for its CFAR and
        timing advance. A write that lands in that cycle or later applies from the next search on
+   * - when a write counts for a searched window w, seen at the ports
+     - window w's search cannot start before the last beat of window w is accepted on all four antennas and its
+       descriptor is accepted. A write acknowledged before the later of these transfers applies to window w. A write
+       whose ``reg_req`` rises after window w's first result beat does not. Between the two either outcome is allowed
    * - shadow set and SEQ_COMMIT
      - the shadow set is copied to the active set in the cycle of the next heads' ``search_start`` and the commit
        stops pending. A skip copies nothing. The copy takes the shadow registers as they stand in that cycle, so a
        shadow write landing after the commit and before the copy is included and one landing in the copy cycle is
        not. A commit written in the copy cycle stays pending for the following search start
-   * - when a write counts for a searched window w, seen at the ports
-     - window w's search cannot start before the last beat of window w is accepted on all four antennas and its
-       descriptor is accepted. A write acknowledged before the later of these transfers applies to window w. A write
-       whose ``reg_req`` rises after window w's first result beat does not. Between the two either outcome is allowed
-   * - results back-pressured
-     - no search or skip starts while the result queue has fewer than 8 free entries, counting four for each window
-       started whose beats are not all pushed. Descriptors then queue and windows stay in their banks. Nothing is
-       lost or shown twice
+   * - SEQ_COMMIT written while window w is searched
+     - window w keeps the set that it started with for all of its lags, also for the last ones, which the engines
+       finish after the next window's start. The next searched window and every later one use the new set
+   * - SEQ_COMMIT written again while a commit is pending, or written with bit 0 low
+     - a second commit changes nothing, and the shadow set is copied once at the next search start. A write with
+       bit 0 low neither commits nor cancels a pending commit
+   * - read of SEQ_COMMIT or the active set in the copy cycle
+     - the value before or after the copy. The order is free
+   * - read of WINDOWS or BAD_WINDOWS while it counts
+     - the read samples the whole counter in one ``clk`` cycle between the request and ``reg_ack``. It returns the
+       value before or after an increment in that cycle, never a mix. The order is free
+   * - STATUS write-one-to-clear and a new bad close on that bit in the same cycle
+     - the new error wins and the bit stays set. Other bits follow the write
+   * - bad closes on several antennas in one window
+     - each antenna sets its own STATUS bit. The window is skipped once, gives one bad result beat and adds one to
+       BAD_WINDOWS, which counts windows and not antennas
+   * - two writes to one register
+     - they land in the order of the port, since the port has one access at a time
+   * - register access while ``rst_n``, ``reg_rst_n`` or both are asserted
+     - as the table of the Register port section gives. No request is taken while either domain is in reset, as
+       seen in ``reg_clk``. A request raised in the first ``reg_clk`` cycle after the reset ends completes once
+
+Windows, descriptors and results
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
    * - descriptor without a window
      - it waits in the queue. ``desc_ready`` falls when four are queued
    * - window without a descriptor
      - it waits in its bank. The writer fills the other bank and then holds ``antN_tready`` low until a bank is
        released
-   * - window marked bad in any partition
-     - the window's descriptor is used, one result beat with bad = 1 goes out in window order, the bank is released
-       in all four partitions and BAD_WINDOWS counts it. The bad window is not searched
    * - partitions finish a window at different times
      - the search waits until all four hold the window
-   * - STATUS write-one-to-clear and a new bad close on that bit in the same cycle
-     - the new error wins and the bit stays set. Other bits follow the write
-   * - read of WINDOWS or BAD_WINDOWS while it counts
-     - the read samples the whole counter in one ``clk`` cycle between the request and ``reg_ack``. It returns the
-       value before or after an increment in that cycle, never a mix. The order is free
-   * - read of SEQ_COMMIT or the active set in the copy cycle
-     - the value before or after the copy. The order is free
-   * - two writes to one register
-     - they land in the order of the port, since the port has one access at a time
+   * - window marked bad in any partition, and its descriptor
+     - the window is not searched. Its skip waits for a descriptor and for result room as a search does, and it uses
+       the descriptor of its window number. One result beat with bad = 1 carries that descriptor's tag and the
+       window number, in window order. The descriptor's sequence mask is not used. The bank is released in all four
+       partitions and BAD_WINDOWS counts the window. A window without a descriptor waits in its bank, bad or good
+   * - results back-pressured
+     - no search or skip starts while the result queue has fewer than 8 free entries, counting four for each window
+       started whose beats are not all pushed. A window's beats go into the room kept at its start, so a stall
+       never stops a search that has started. Descriptors then queue and windows stay in their banks. Nothing is
+       lost or shown twice
    * - ``res_ready`` and a new result in the same cycle
      - the queue keeps window order and shows each beat until it moves
+   * - transfer offered while ``rst_n`` is asserted
+     - as the Ports in reset section gives. A stream beat or descriptor offered is not taken, and a result beat that
+       was shown and had not moved is lost with the queue
