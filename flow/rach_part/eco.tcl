@@ -44,12 +44,10 @@ foreach bterm [$block getBTerms] {
 puts "eco: $port_buffers port buffers"
 
 # SLEW AND SETUP
-# Only threshold swaps, which keep every footprint and wire. Buffers for slew need new routes, and on this
-# block neither way of routing them served: a new route of every net moved wires all over the block (the
-# worst setup slack went from +1.7 to -93 ps by the flow's extraction, and 29 slew misses became 48), and a
-# new route of the 300 touched nets alone swung between 12 and 43 violations at the channel mouths after
-# ten passes. The drivers of nets still over the slew limit go to SLVT; the misses that remain are the
-# routes' detours at the mouths, and stand as they are.
+# The drivers of nets over the slew limit go to SLVT first, which keeps every footprint and wire. Nets
+# within a tenth of the limit then get a larger driver or a buffer, since sign-off's extraction read the
+# net of rebuffer30476 at 339 ps where the flow's had it under the limit (part-route-7). Those cells are
+# new routes, which the reroute below closes at the channel mouths now that the channels are wider.
 proc swap_slew_drivers {} {
   set swapped 0
   set text [command_text report_check_types -max_slew -violators]
@@ -80,6 +78,8 @@ proc swap_slew_drivers {} {
   puts "eco: $swapped drivers of nets over the slew limit swapped to SLVT"
 }
 swap_slew_drivers
+set eco_slew_margin 10
+repair_design -slew_margin $eco_slew_margin
 repair_timing -setup -sequence vt_swap
 
 # HOLD
@@ -103,6 +103,33 @@ foreach net $touched {
 }
 global_route -end_incremental
 detailed_route -output_drc $build_dir/reports/eco_drc.rpt
+
+# The incremental route can stop with a few markers at the channel mouths (one short on M3 beside the
+# east channel in part-route-7). The nets that a marker names lose their wires and the router goes on
+# from the rest, up to three more times.
+proc marker_nets {report} {
+  set stream [open $report]
+  set text [read $stream]
+  close $stream
+  set names [lsort -unique [regexp -all -inline {net:\S+} $text]]
+  return [lmap name $names {string range $name 4 end}]
+}
+for {set round 1} {$round <= 3} {incr round} {
+  set names [marker_nets $build_dir/reports/eco_drc.rpt]
+  if {[llength $names] == 0} {
+    break
+  }
+  puts "eco: round $round routes [llength $names] nets again: [join $names { }]"
+  global_route -start_incremental
+  foreach name $names {
+    set net [$block findNet [string map {\\ {}} $name]]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
+  detailed_route -output_drc $build_dir/reports/eco_drc.rpt
+}
 
 filler_placement $filler_cells
 global_connect
