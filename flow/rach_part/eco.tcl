@@ -45,9 +45,10 @@ puts "eco: $port_buffers port buffers"
 
 # SLEW AND SETUP
 # The drivers of nets over the slew limit go to SLVT first, which keeps every footprint and wire. Nets
-# within a tenth of the limit then get a larger driver or a buffer, since sign-off's extraction read the
-# net of rebuffer30476 at 339 ps where the flow's had it under the limit (part-route-7). Those cells are
-# new routes, which the reroute below closes at the channel mouths now that the channels are wider.
+# within a tenth of the limit then get a larger driver or a buffer, and the reroute below closes their new
+# routes at the channel mouths now that the channels are wider. The functional constraints hold scan_en
+# low, so the timer leaves its buffer tree out of that repair, though sign-off checks it: an INVx1 of the
+# tree drove eleven loads at 339 ps (part-route-7). The repair runs with scan_en free.
 proc swap_slew_drivers {} {
   set swapped 0
   set text [command_text report_check_types -max_slew -violators]
@@ -79,7 +80,9 @@ proc swap_slew_drivers {} {
 }
 swap_slew_drivers
 set eco_slew_margin 10
+unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin $eco_slew_margin
+set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -sequence vt_swap
 
 # HOLD
