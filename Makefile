@@ -204,25 +204,31 @@ ci: ci-netlists
 ci-netlists: ci-flow
 	$(MAKE) eq-part eq-top scan-part scan-top
 
-# FLAT TIMING AND TARGETS
+# FLAT TIMING, FLAT IR DROP AND TARGETS
 include tools/checks_flat.mk
+include tools/checks_ir.mk
 
 # SIGN-OFF
 # Rebuilds every level to GDS, runs the sign-off command on the partition and then the top (one whole run at a
-# time, since each needs up to 36 GB), then the own checks. Every step runs even after a failure; the target
-# fails at the end if any step failed, and each failure is the next work.
+# time, since each needs up to 36 GB), then the own checks and the hand-off folder. Every step runs even after
+# a failure; the target fails at the end if any step failed, and each failure is the next work.
+# SIGNOFF_ARGS passes options to both runs, such as --record after a change that moves the figures. Flat
+# timing, the flat IR check and the targets read the sign-off runs' layouts, parasitics and power.
 SIGNOFF_JOBS ?= 4
+SIGNOFF_ARGS ?=
 SIGNOFF_STEPS := \
 	"$(MAKE) part-final part-abstract" \
-	"signoff run signoff/rach_part.toml -j $(SIGNOFF_JOBS)" \
+	"signoff run signoff/rach_part.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)" \
 	"$(MAKE) top-final top-gds" \
-	"signoff run signoff/rach_top.toml -j $(SIGNOFF_JOBS)" \
+	"signoff run signoff/rach_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)" \
 	"$(MAKE) top-ir" \
-	"$(MAKE) flat-timing" \
+	"$(MAKE) flat-timing FLAT_SOURCE=signoff" \
+	"$(MAKE) ir-flat" \
 	"$(MAKE) targets" \
 	"$(MAKE) scan-part scan-top" \
 	"$(MAKE) eq-part eq-top" \
-	"scripts/xcheck.sh"
+	"scripts/xcheck.sh" \
+	"$(MAKE) handoff-views"
 
 .PHONY: signoff
 signoff:

@@ -1,5 +1,4 @@
 #!/usr/bin/env python3
-import json
 import os
 import re
 import sys
@@ -29,8 +28,7 @@ KIT_LEFS = setting("TARGETS_KIT_LEFS", " ".join(
     [os.path.join(LEF_DIR, "asap7_tech_1x_201209.lef")]
     + [os.path.join(LEF_DIR, f"asap7sc7p5t_28_{vt}_1x_220121a.lef") for vt in ("R", "L", "SL")]
     + [os.path.join(LEF_DIR, "fakeram_256x128.lef")])).split()
-PART_REPORT = setting("TARGETS_PART_REPORT", f"{BUILD}/signoff/rach_part/report.json")
-TOP_REPORT = setting("TARGETS_TOP_REPORT", f"{BUILD}/signoff/rach_top/report.json")
+IR_REPORT = setting("TARGETS_IR_REPORT", f"{BUILD}/ir_flat/ir_flat.rpt")
 PARTITIONS = setting("TARGETS_PARTITIONS", "u_part_sw u_part_se u_part_nw u_part_ne").split()
 
 # Cells that the flow inserts for hold: its repair names them hold*, and the kit's delay cells are HB*
@@ -42,7 +40,7 @@ HOLD_SHARE = number("TARGETS_HOLD_SHARE", 7.0)
 SLVT_SHARE = number("TARGETS_SLVT_SHARE", 32.0)
 CHANNEL = number("TARGETS_CHANNEL", 12.0)
 UTILIZATION = number("TARGETS_UTILIZATION", 62.0)
-UTILIZATION_BAND = number("TARGETS_UTILIZATION_BAND", 3.0)
+UTILIZATION_BAND = number("TARGETS_UTILIZATION_BAND", 1.0)
 PART_TOP_LAYER = int(number("TARGETS_PART_TOP_LAYER", 5))
 TOP_TOP_LAYER = int(number("TARGETS_TOP_TOP_LAYER", 7))
 SUPPLY_LAYERS = (8, 9)
@@ -423,6 +421,7 @@ def main():
     run_item("channels", channels)
 
     # PARTITION UTILIZATION
+    # The target holds for the routed partition, so a DEF without signal wiring cannot pass.
     def utilization():
         core = part.core()
         core_area = (core[2] - core[0]) * (core[3] - core[1])
@@ -440,40 +439,45 @@ def main():
                 overlap_y = max(0.0, min(y + height, core[3]) - max(y, core[1]))
                 macros += overlap_x * overlap_y
         share = 100.0 * (cells + macros) / core_area
-        report_item(abs(share - UTILIZATION) <= UTILIZATION_BAND, "partition utilization",
-                    f"{share:.1f}% (cells and taps {cells:.0f} um2, SRAMs {macros:.0f} um2, core {core_area:.0f} um2; "
-                    f"{UTILIZATION:g} +-{UTILIZATION_BAND:g})")
+        routed = any(wiring_levels(words, part.vias) for words in statements(part.nets)
+                     if net_use(words) not in ("POWER", "GROUND"))
+        report_item(routed and abs(share - UTILIZATION) <= UTILIZATION_BAND, "partition utilization",
+                    f"{share:.1f}% of {PART_DEF}{'' if routed else ' (not routed)'} (cells and taps {cells:.0f} um2, "
+                    f"SRAMs {macros:.0f} um2, core {core_area:.0f} um2; {UTILIZATION:g} +-{UTILIZATION_BAND:g})")
     run_item("partition utilization", utilization)
 
     # IR DROP SPLIT
-    def ir_figure(report_file, name):
-        if not os.path.isfile(report_file):
-            return None, f"{name} not run ({report_file} missing)"
-        with open(report_file) as text:
-            report = json.load(text)
-        if report.get("name") != name:
-            raise ValueError(f"{report_file} is the report of {report.get('name')}, not {name}")
-        figures = dict(report.get("figures", {}))
-        figures.update(report.get("checks", {}).get("ir", {}).get("figures", {}))
-        if "ir_drop_pct" not in figures:
-            return None, f"{name} not run (no ir_drop_pct in {report_file})"
-        # A check's own figures carry their value in an entry of their own
-        figure = figures["ir_drop_pct"]
-        if isinstance(figure, dict):
-            figure = figure.get("value")
-        return float(figure), None
-
+    # The figures are those of the project's flat IR check (scripts/ir_flat.tcl): per rail, the worst drop of
+    # the assembled block, the top grid's share and the partition grid's share.
     def ir_split():
-        part_drop, part_problem = ir_figure(PART_REPORT, "rach_part")
-        top_drop, top_problem = ir_figure(TOP_REPORT, "rach_top")
-        problems = [problem for problem in (part_problem, top_problem) if problem]
-        if problems:
-            report_item(False, "ir split", "; ".join(problems))
+        if not os.path.isfile(IR_REPORT):
+            report_item(False, "ir split", f"flat IR check not run ({IR_REPORT} missing)")
             return
-        total = part_drop + top_drop
-        ok = part_drop <= PART_IR and top_drop <= TOP_IR and total <= BLOCK_IR
-        report_item(ok, "ir split", f"partition {part_drop:.2f}% (at most {PART_IR:g}), top {top_drop:.2f}% "
-                    f"(at most {TOP_IR:g}), both {total:.2f}% (at most {BLOCK_IR:g})")
+        figures = {}
+        summary = False
+        with open(IR_REPORT) as text:
+            for line in text:
+                match = re.match(r"(?:PASS|FAIL)  (VDD|VSS) (block|top share|partition share) +([0-9.]+)% ", line)
+                if match:
+                    figures[(match.group(1), match.group(2))] = float(match.group(3))
+                summary = summary or re.match(r"ir flat: \d+ passed, \d+ failed", line) is not None
+        wanted = [(rail, share) for rail in ("VDD", "VSS") for share in ("block", "top share", "partition share")]
+        missing = [f"{rail} {share}" for rail, share in wanted if (rail, share) not in figures]
+        if missing or not summary:
+            report_item(False, "ir split", f"flat IR check {IR_REPORT} lacks "
+                        f"{', '.join(missing) if missing else 'its summary line'}")
+            return
+
+        def worst(share):
+            rail = max(("VDD", "VSS"), key=lambda name: figures[(name, share)])
+            return figures[(rail, share)], rail
+        part_drop, part_rail = worst("partition share")
+        top_drop, top_rail = worst("top share")
+        block_drop, block_rail = worst("block")
+        ok = part_drop <= PART_IR and top_drop <= TOP_IR and block_drop <= BLOCK_IR
+        report_item(ok, "ir split", f"flat IR check {IR_REPORT}: partition {part_drop:.2f}% {part_rail} "
+                    f"(at most {PART_IR:g}), top {top_drop:.2f}% {top_rail} (at most {TOP_IR:g}), "
+                    f"block {block_drop:.2f}% {block_rail} (at most {BLOCK_IR:g})")
     run_item("ir split", ir_split)
 
     finish()

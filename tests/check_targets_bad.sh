@@ -34,11 +34,11 @@ expect_failures() {
 
 # HAND-MADE LAYOUT
 # A hold buffer in a handful of cells, half of them SLVT, a signal on M6 in the partition and on M8 at the
-# top, a clock mesh on M8, 20 um between the pairs, an SRAM outside the rows, and a partition drop of 1.4%.
+# top, a clock mesh on M8, 20 um between the pairs, an SRAM outside the rows, and a flat IR report whose
+# partition share is 1.4%.
 expect_failures hand_made "hold+buffers slvt+share layers+rach_part layers+rach_top channels partition+utilization ir+split" \
   TARGETS_PART_DEF=$case_dir/rach_part.def TARGETS_TOP_DEF=$case_dir/rach_top.def \
-  TARGETS_PART_LEF=$case_dir/rach_part.lef TARGETS_PART_REPORT=$case_dir/rach_part_report.json \
-  TARGETS_TOP_REPORT=$case_dir/rach_top_report.json
+  TARGETS_PART_LEF=$case_dir/rach_part.lef TARGETS_IR_REPORT=$case_dir/ir_flat.rpt
 if ! grep -q '^PASS  inputs ' "$out/hand_made.log"; then
   echo "FAIL  hand_made: the case was not read"
   result=1

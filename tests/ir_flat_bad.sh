@@ -1,0 +1,70 @@
+#!/bin/sh
+# Usage: make ir-flat-bad, which gives the layout tool, the layouts and the power tables as IR_FLAT_* variables.
+# The flat IR check must fail where the top's via arrays from M9 and M8 down to M7 are taken out over one
+# partition, so that its current reaches it sideways through M7 and M6, where the vias onto that partition's
+# M5 straps are taken out, which cuts it off, and where a power table is missing.
+set -u
+cd "$(dirname "$0")/.."
+build=${BUILD:-build}
+out=$build/ir_flat/bad
+partition=${IR_FLAT_BAD_PARTITION:-u_part_ne}
+mkdir -p "$out"
+result=0
+for name in IR_FLAT_TOOL IR_FLAT_PART_DEF IR_FLAT_TOP_DEF IR_FLAT_PART_POWER IR_FLAT_TOP_POWER IR_FLAT_LEFS; do
+  if [ -z "$(eval echo \${$name:-})" ]; then
+    echo "FAIL  $name is not set; run make ir-flat-bad"
+    exit 1
+  fi
+done
+
+# expect_failures NAME "ITEMS" ENV...: the check exits 1, ends with its summary and fails each item
+# (+ stands for a space)
+expect_failures() {
+  name=$1
+  items=$2
+  shift 2
+  env IR_FLAT_OUT="$out/$name" IR_FLAT_DEF="$out/$name.def" IR_FLAT_TOP_POWER="$IR_FLAT_TOP_POWER" \
+    IR_FLAT_PART_POWER="$IR_FLAT_PART_POWER" "$@" $IR_FLAT_TOOL scripts/ir_flat.tcl > "$out/$name.log" 2>&1
+  status=$?
+  if [ "$status" -ne 1 ] || ! grep -q '^ir flat: [0-9]* passed, [1-9][0-9]* failed' "$out/$name.log"; then
+    echo "FAIL  $name: expected a summary with failures and exit 1, got $status"
+    result=1
+  fi
+  for item in $items; do
+    item=$(echo "$item" | tr '+' ' ')
+    if ! grep -q "^FAIL  $item " "$out/$name.log"; then
+      echo "FAIL  $name: expected FAIL on '$item'"
+      result=1
+    fi
+  done
+  echo "PASS  $name rejected: $(grep -c '^FAIL' "$out/$name.log") items failed"
+  grep -E '^FAIL  ' "$out/$name.log" | sed 's/^/      /'
+}
+
+# merge NAME OPTIONS...: the merged DEF of both layouts, with the merge's fault options
+merge() {
+  name=$1
+  shift
+  if ! python3 scripts/merge_supply_def.py --top "$IR_FLAT_TOP_DEF" --part "$IR_FLAT_PART_DEF" \
+      $(for lef in $IR_FLAT_LEFS; do echo "--lef $lef"; done) --out "$out/$name.def" "$@" > "$out/$name.merge.log" 2>&1; then
+    echo "FAIL  $name: the merge failed, see $out/$name.merge.log"
+    result=1
+  fi
+  sed 's/^/      /' "$out/$name.merge.log"
+}
+
+# NO VIAS FROM M8 AND M9 OVER ONE PARTITION
+merge no_upper_vias --drop-vias "$partition:V7,V8"
+expect_failures no_upper_vias "VDD+top+share VSS+top+share"
+
+# NO VIAS ONTO ONE PARTITION'S STRAPS
+merge no_strap_vias --drop-vias "$partition:V5"
+expect_failures no_strap_vias "VDD+grid VSS+grid"
+
+# MISSING POWER TABLE
+expect_failures missing_power "inputs" IR_FLAT_DEF="$out/no_upper_vias.def" IR_FLAT_PART_POWER="$out/no_such.tsv"
+
+if [ "$result" -eq 0 ]; then
+  echo "the flat IR check rejects every bad input as expected"
+fi
+exit $result
