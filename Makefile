@@ -221,7 +221,6 @@ SIGNOFF_STEPS := \
 	"signoff run signoff/rach_part.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)" \
 	"$(MAKE) top-final top-gds" \
 	"signoff run signoff/rach_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)" \
-	"$(MAKE) top-ir" \
 	"$(MAKE) flat-timing FLAT_SOURCE=signoff" \
 	"$(MAKE) ir-flat" \
 	"$(MAKE) targets" \

@@ -295,3 +295,123 @@ Runs that did not serve
   detailed routing.
 
 Part-route-6 was signed off as run signoff-2 (runs/signoff-2.rst).
+
+Seventh routed partition
+========================
+
+Part-route-6 left 8 slew pins at SS, a setup margin of +2.1 ps, and an ECO that could route only by taking up every
+wire. All three came from the SRAM channel mouths: the nets that leave a channel need more tracks there than there
+are, and each of the writer's 128 data nets ran from one register to both channels. Part-route-7 (flow of commit
+47e002b) changes that cause and the ECO behind it.
+
+Changes
+-------
+
+- The window writer keeps its data registers and its hold select once for each bank, so each copy feeds only the
+  memory registers of its own channel (RTL change after the freeze, specification section RTL freeze).
+- The partition grows to the outline at which the routed block reads 62% (die 173.016 x 165.24 um), and the added
+  width widens both escape channels from 20 to 21.6 um. The memory registers still fill 8.8 um from each pin edge,
+  so 4 um in the middle of each channel carry its wires north.
+- The ECO repairs slew with a tenth of the limit in hand, with ``scan_en`` free of its case analysis. The
+  functional constraints hold ``scan_en`` low, so the timer had left the scan enable's buffer tree out of every
+  repair, while sign-off checks it: an INVx1 of that tree drove eleven loads at 339 ps (12 of the 13 pins that a
+  first sign-off of this layout found over the limit).
+- The ECO's incremental route goes on from its own wires. The nets that a marker names after a router call lose
+  their wires and are routed again, up to three more times.
+
+Mouth nets and congestion
+-------------------------
+
+``scripts/mouth_nets.tcl`` measures every signal net with a pin in a channel or in the 6.48 um band above it on the
+final DEF. ``scripts/congestion_map.py`` draws the global route's congestion markers before repair for both
+layouts (doc/part_congestion.png). The routed partition is in doc/part_layout.png.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - part-route-6
+     - part-route-7
+   * - nets at the mouths
+     - 2,915
+     - 3,147
+   * - routed over half-perimeter length
+     - 1.186
+     - 1.093
+   * - nets longer than their half-perimeter by over 50 um
+     - 101
+     - 30
+   * - gcell edges over the adjusted capacity, before repair on global routes
+     - 592
+     - 514
+   * - the same after repair
+     - 176
+     - 548
+   * - congestion markers at the mouths before repair
+     - 123
+     - 65
+
+The routes at the mouths are shorter, but the repair on global routes now leaves more edges over their reserve,
+mostly at the west corner of the east channel's mouth and over SRAM 2. The stream inputs now reach two copies of
+the input register, one at each mouth, and their repeaters stand in the mouth band. Every such edge still has free
+tracks, and the detailed router closed without a violation.
+
+Results
+-------
+
+Flow extraction, SS setup and FF hold. The sign-off row is ``signoff run --only electrical,slack,corners,parasitics``
+on the final layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup WNS (ps)
+     - Hold WNS (ps)
+     - Slew pins over 320 ps
+     - Router violations
+   * - placement
+     - -6.7
+     - not timed
+     - not kept
+     - not run
+   * - clock tree
+     - -39.8
+     - -4.3
+     - 0
+     - not run
+   * - global route, after repair
+     - -62.7
+     - -1.4
+     - not kept
+     - not run
+   * - detailed route
+     - -3.2
+     - -2.4
+     - 8
+     - 0
+   * - ECO
+     - -12.9
+     - +3.5
+     - 0
+     - 0 (4 markers on 6 nets after the first call, 0 after one more)
+   * - final (threshold swaps)
+     - +2.8
+     - +3.5
+     - 0
+     - 0
+   * - sign-off
+     - +2.4
+     - +6.3
+     - 0 at SS, TT and FF in both modes
+     - 0
+
+Runs that did not serve
+-----------------------
+
+- The first ECO of this layout (threshold swaps, then hold buffers) ended its incremental route with one short on
+  M3 at the west edge of the east channel's mouth, and the extraction stopped on it. The marker rounds above
+  followed.
+- The next ECO repaired slew with a tenth in hand and left the flow no slew miss, but the partition's first
+  sign-off of it still found 13 pins over the limit at SS (worst 339 ps), 12 of them on the scan enable's tree,
+  which the functional constraints hide from the flow's repair. The ECO now frees ``scan_en`` for that repair.

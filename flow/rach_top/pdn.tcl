@@ -23,8 +23,9 @@ set core_west [expr {double([[$block getCoreArea] xMin]) / $dbu}]
 # two fall into the spine, 10.8 um either side of its centre line, which stays free for the clock trunk.
 # They take 8% of the spine's M7 tracks, which its north streams and chains leave spare.
 # M8 and M9 are thin (0.4 ohm a square) and the bumps feed them at single points, so they carry straps of
-# 2 um, the widest that the kit's rules allow, every 7.2 um. With 1.6 um straps every 21.6 um the top's
-# first full sign-off read 5.7% of drop at the arm's SRAMs. The M9 offset keeps a VSS and a VDD strap
+# 2 um, the widest that the kit's rules allow, every 6.4 um on M8 and 7.2 um on M9. With 1.6 um straps
+# every 21.6 um the top's first full sign-off read 5.7% of drop at the arm's SRAMs, and with M8 every 7.2 um
+# the flat IR check read 2.45% on VSS at the west partitions' SRAMs, beyond the top's 2%. The M9 offset keeps a VSS and a VDD strap
 # centred at 11.88 and 15.08 um plus multiples of 21.6 um, where the bump points lie.
 set spine_center [expr {($spine_west + $spine_east) / 2.0}]
 set m7_pitch 21.6
@@ -37,7 +38,7 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 1.35
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 2.7
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch $m7_pitch -offset $m7_offset
-add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.2 -pitch 7.2 -offset 1.44
+add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.2 -pitch 6.4 -offset 1.44
 add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 1.2 -pitch 7.2 -offset 3.6
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
@@ -48,9 +49,16 @@ add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # PARTITION GRID
-# The partitions bring their supply out on M5 straps, which the core's M6 straps cross.
+# The partitions bring their supply out on M5 straps. Over them M6 and M7 take the pitches of the SRAM grid
+# rather than the core's, because each partition's 95 mW comes up through these two layers: with the core's
+# M7 every 21.6 um, 17 mA of VSS under the west SRAM rows went from M7 to M6 through 72 cuts, and the flat IR
+# check read the top's share at 2.45%. The top's own wires over a partition are few (7 mm on M7).
 define_pdn_grid -name partition -macro -cells $partition_master
+add_pdn_stripe -grid partition -layer M6 -width 0.288 -spacing 0.096 -pitch 2.7 -offset 1.35
+add_pdn_stripe -grid partition -layer M7 -width 0.544 -spacing 0.544 -pitch 4.32 -offset 1.08
 add_pdn_connect -grid partition -layers {M5 M6}
+add_pdn_connect -grid partition -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid partition -layers {M7 M8}
 
 # SRAM GRID
 # M5 straps of the SRAMs' own drop onto their M4 supply bars and meet the core's M6 straps, and M7 straps
