@@ -30,8 +30,8 @@ or the layout run that covers the case. Pass or fail of each run is recorded wit
        summed lanes that carry different lags.
      - serious
      - The tails get ``search_start`` one cycle after the heads.
-     - ``+test=head_only`` (a burst on antenna 0 only, then on antenna 2 only). RTL assertion that both inputs of
-       every neighbour add carry the same lag.
+     - ``+test=energy``, its first case (a burst on antenna 0 only, then on antenna 2 only). RTL assertion that both
+       inputs of every neighbour add carry the same lag.
    * - 3
      - A misplaced ``tlast`` on one antenna dropped a window there. From then on that antenna's banks held a later
        window than the others and every search mixed windows under the wrong descriptor.
@@ -72,8 +72,8 @@ or the layout run that covers the case. Pass or fail of each run is recorded wit
        divided by zero.
      - serious
      - The energy is shifted by 11, so a pair fits 32 bits, and the top adds the chains to 33 bits before the code.
-     - ``+test=fullscale`` (amplitude 32,767 and I = Q = -32,768), one peak at the right timing advance. Model
-       self-checks.
+     - ``+test=energy``, its second case (amplitude 32,767 and I = Q = -32,768), one peak at the right timing
+       advance. Model self-checks.
    * - 8
      - The far edge of a 178 x 169 um partition is 169 um long and the SRAM is 84 um tall in every allowed
        orientation. It blocks M1 to M4, which a partition limited to M5 cannot cross, and a second column would face

@@ -55,10 +55,11 @@ load_ff = 4
 
 # POWER
 # Feed points stand for the bump array of the specification: one bump every 50 um, alternating supplies,
-# each placed on the nearest M9 strap of its net.
+# each placed on the nearest M9 strap of its net. The two lists are generated: make top-ir writes them to
+# reports/power_sources.toml from the routed top (flow/rach_top/ir.tcl).
 [power]
-sources.VDD = [["M9", 15.080, 25.000], ["M9", 79.880, 25.000], ["M9", 123.080, 25.000], ["M9", 166.280, 25.000], ["M9", 231.080, 25.000], ["M9", 274.280, 25.000], ["M9", 317.480, 25.000], ["M9", 382.280, 25.000], ["M9", 15.080, 75.000], ["M9", 79.880, 75.000], ["M9", 123.080, 75.000], ["M9", 166.280, 75.000], ["M9", 231.080, 75.000], ["M9", 274.280, 75.000], ["M9", 317.480, 75.000], ["M9", 382.280, 75.000], ["M9", 15.080, 125.000], ["M9", 79.880, 125.000], ["M9", 123.080, 125.000], ["M9", 166.280, 125.000], ["M9", 231.080, 125.000], ["M9", 274.280, 125.000], ["M9", 317.480, 125.000], ["M9", 382.280, 125.000], ["M9", 15.080, 175.000], ["M9", 79.880, 175.000], ["M9", 123.080, 175.000], ["M9", 166.280, 175.000], ["M9", 231.080, 175.000], ["M9", 274.280, 175.000], ["M9", 317.480, 175.000], ["M9", 382.280, 175.000], ["M9", 15.080, 225.000], ["M9", 79.880, 225.000], ["M9", 123.080, 225.000], ["M9", 166.280, 225.000], ["M9", 231.080, 225.000], ["M9", 274.280, 225.000], ["M9", 317.480, 225.000], ["M9", 382.280, 225.000], ["M9", 15.080, 275.000], ["M9", 79.880, 275.000], ["M9", 123.080, 275.000], ["M9", 166.280, 275.000], ["M9", 231.080, 275.000], ["M9", 274.280, 275.000], ["M9", 317.480, 275.000], ["M9", 382.280, 275.000], ["M9", 15.080, 325.000], ["M9", 79.880, 325.000], ["M9", 123.080, 325.000], ["M9", 166.280, 325.000], ["M9", 231.080, 325.000], ["M9", 274.280, 325.000], ["M9", 317.480, 325.000], ["M9", 382.280, 325.000], ["M9", 15.080, 375.000], ["M9", 79.880, 375.000], ["M9", 123.080, 375.000], ["M9", 166.280, 375.000], ["M9", 209.480, 375.000], ["M9", 15.080, 425.000], ["M9", 79.880, 425.000], ["M9", 123.080, 425.000], ["M9", 166.280, 425.000], ["M9", 209.480, 425.000], ["M9", 15.080, 475.000], ["M9", 79.880, 475.000], ["M9", 123.080, 475.000], ["M9", 166.280, 475.000], ["M9", 209.480, 475.000]]
-sources.VSS = [["M9", 55.080, 50.000], ["M9", 98.280, 50.000], ["M9", 141.480, 50.000], ["M9", 206.280, 50.000], ["M9", 249.480, 50.000], ["M9", 292.680, 50.000], ["M9", 357.480, 50.000], ["M9", 55.080, 100.000], ["M9", 98.280, 100.000], ["M9", 141.480, 100.000], ["M9", 206.280, 100.000], ["M9", 249.480, 100.000], ["M9", 292.680, 100.000], ["M9", 357.480, 100.000], ["M9", 55.080, 150.000], ["M9", 98.280, 150.000], ["M9", 141.480, 150.000], ["M9", 206.280, 150.000], ["M9", 249.480, 150.000], ["M9", 292.680, 150.000], ["M9", 357.480, 150.000], ["M9", 55.080, 200.000], ["M9", 98.280, 200.000], ["M9", 141.480, 200.000], ["M9", 206.280, 200.000], ["M9", 249.480, 200.000], ["M9", 292.680, 200.000], ["M9", 357.480, 200.000], ["M9", 55.080, 250.000], ["M9", 98.280, 250.000], ["M9", 141.480, 250.000], ["M9", 206.280, 250.000], ["M9", 249.480, 250.000], ["M9", 292.680, 250.000], ["M9", 357.480, 250.000], ["M9", 55.080, 300.000], ["M9", 98.280, 300.000], ["M9", 141.480, 300.000], ["M9", 206.280, 300.000], ["M9", 249.480, 300.000], ["M9", 292.680, 300.000], ["M9", 357.480, 300.000], ["M9", 55.080, 350.000], ["M9", 98.280, 350.000], ["M9", 141.480, 350.000], ["M9", 206.280, 350.000], ["M9", 249.480, 350.000], ["M9", 292.680, 350.000], ["M9", 357.480, 350.000], ["M9", 55.080, 400.000], ["M9", 98.280, 400.000], ["M9", 141.480, 400.000], ["M9", 206.280, 400.000], ["M9", 55.080, 450.000], ["M9", 98.280, 450.000], ["M9", 141.480, 450.000], ["M9", 206.280, 450.000], ["M9", 55.080, 500.000], ["M9", 98.280, 500.000], ["M9", 141.480, 500.000], ["M9", 206.280, 500.000]]
+sources.VDD = [["M9", 22.280, 25.000], ["M9", 72.680, 25.000], ["M9", 123.080, 25.000], ["M9", 173.480, 25.000], ["M9", 223.880, 25.000], ["M9", 274.280, 25.000], ["M9", 324.680, 25.000], ["M9", 375.080, 25.000], ["M9", 22.280, 75.000], ["M9", 72.680, 75.000], ["M9", 123.080, 75.000], ["M9", 173.480, 75.000], ["M9", 223.880, 75.000], ["M9", 274.280, 75.000], ["M9", 324.680, 75.000], ["M9", 375.080, 75.000], ["M9", 22.280, 125.000], ["M9", 72.680, 125.000], ["M9", 123.080, 125.000], ["M9", 173.480, 125.000], ["M9", 223.880, 125.000], ["M9", 274.280, 125.000], ["M9", 324.680, 125.000], ["M9", 375.080, 125.000], ["M9", 22.280, 175.000], ["M9", 72.680, 175.000], ["M9", 123.080, 175.000], ["M9", 173.480, 175.000], ["M9", 223.880, 175.000], ["M9", 274.280, 175.000], ["M9", 324.680, 175.000], ["M9", 375.080, 175.000], ["M9", 22.280, 225.000], ["M9", 72.680, 225.000], ["M9", 123.080, 225.000], ["M9", 173.480, 225.000], ["M9", 223.880, 225.000], ["M9", 274.280, 225.000], ["M9", 324.680, 225.000], ["M9", 375.080, 225.000], ["M9", 22.280, 275.000], ["M9", 72.680, 275.000], ["M9", 123.080, 275.000], ["M9", 173.480, 275.000], ["M9", 223.880, 275.000], ["M9", 274.280, 275.000], ["M9", 324.680, 275.000], ["M9", 375.080, 275.000], ["M9", 22.280, 325.000], ["M9", 72.680, 325.000], ["M9", 123.080, 325.000], ["M9", 173.480, 325.000], ["M9", 223.880, 325.000], ["M9", 274.280, 325.000], ["M9", 324.680, 325.000], ["M9", 375.080, 325.000], ["M9", 22.280, 375.000], ["M9", 72.680, 375.000], ["M9", 123.080, 375.000], ["M9", 173.480, 375.000], ["M9", 209.480, 375.000], ["M9", 22.280, 425.000], ["M9", 72.680, 425.000], ["M9", 123.080, 425.000], ["M9", 173.480, 425.000], ["M9", 209.480, 425.000], ["M9", 22.280, 475.000], ["M9", 72.680, 475.000], ["M9", 123.080, 475.000], ["M9", 173.480, 475.000], ["M9", 209.480, 475.000]]
+sources.VSS = [["M9", 47.880, 50.000], ["M9", 98.280, 50.000], ["M9", 148.680, 50.000], ["M9", 199.080, 50.000], ["M9", 249.480, 50.000], ["M9", 299.880, 50.000], ["M9", 350.280, 50.000], ["M9", 47.880, 100.000], ["M9", 98.280, 100.000], ["M9", 148.680, 100.000], ["M9", 199.080, 100.000], ["M9", 249.480, 100.000], ["M9", 299.880, 100.000], ["M9", 350.280, 100.000], ["M9", 47.880, 150.000], ["M9", 98.280, 150.000], ["M9", 148.680, 150.000], ["M9", 199.080, 150.000], ["M9", 249.480, 150.000], ["M9", 299.880, 150.000], ["M9", 350.280, 150.000], ["M9", 47.880, 200.000], ["M9", 98.280, 200.000], ["M9", 148.680, 200.000], ["M9", 199.080, 200.000], ["M9", 249.480, 200.000], ["M9", 299.880, 200.000], ["M9", 350.280, 200.000], ["M9", 47.880, 250.000], ["M9", 98.280, 250.000], ["M9", 148.680, 250.000], ["M9", 199.080, 250.000], ["M9", 249.480, 250.000], ["M9", 299.880, 250.000], ["M9", 350.280, 250.000], ["M9", 47.880, 300.000], ["M9", 98.280, 300.000], ["M9", 148.680, 300.000], ["M9", 199.080, 300.000], ["M9", 249.480, 300.000], ["M9", 299.880, 300.000], ["M9", 350.280, 300.000], ["M9", 47.880, 350.000], ["M9", 98.280, 350.000], ["M9", 148.680, 350.000], ["M9", 199.080, 350.000], ["M9", 249.480, 350.000], ["M9", 299.880, 350.000], ["M9", 350.280, 350.000], ["M9", 47.880, 400.000], ["M9", 98.280, 400.000], ["M9", 148.680, 400.000], ["M9", 199.080, 400.000], ["M9", 47.880, 450.000], ["M9", 98.280, 450.000], ["M9", 148.680, 450.000], ["M9", 199.080, 450.000], ["M9", 47.880, 500.000], ["M9", 98.280, 500.000], ["M9", 148.680, 500.000], ["M9", 199.080, 500.000]]
 
 # CROSSINGS
 # The register bridge crosses by toggles, each through a two-flop synchronizer; its resets come from the
