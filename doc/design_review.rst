@@ -3,8 +3,9 @@ Design review
 
 The architecture plan was reviewed before any design work by reviewers who had no part in it and who read only the
 requirements and the plan. They worked concrete cases through it and reported the faults they could show. The plan
-was then fixed. A second review of the settled interfaces found five more cases (rows A to E). The specification
-and the interface specification carry every fix below.
+was then fixed. A second review of the settled interfaces found five more cases (rows A to E), and a review of the
+first signed-off layouts found four more (rows F to I). The specification and the interface specification carry
+every fix below.
 
 The last column names the testbench run (``+test=NAME``), the reference model self-check (``model/test_model.py``)
 or the layout run that covers the case. Pass or fail of each run is recorded with the runs, not here.
@@ -150,3 +151,34 @@ or the layout run that covers the case. Pass or fail of each run is recorded wit
        ``reg_req`` falls, and a request taken and not yet answered is sent again once the ``clk`` domain has left
        reset, so it completes once.
      - ``+test=reset_main`` (``rst_n`` in each phase of a transfer) and ``+test=reset_both``.
+   * - F
+     - Each of the writer's 128 data nets ran from one register to the memory registers of both escape channels.
+       At the channel mouths the nets needed more tracks than there were (26 wires on 21 tracks), the router
+       detoured about 300 of them, and the routed partition kept 8 slew pins over 320 ps, a setup margin of 2 ps
+       and an ECO that routed only by taking up every wire (runs part-route-6 and signoff-2).
+     - serious
+     - The writer keeps its data registers and hold select once for each bank, the channels are 21.6 um wide
+       within the outline at which the partition reads 62%, and the ECO routes again the nets that a marker names.
+     - Run part-route-7 (30 nets detoured by over 50 um at the mouths against 101, no slew miss) and the partition
+       run of signoff-3.
+   * - G
+     - The sign-off command's IR check puts a hardened partition's whole power on its pin nodes at its centre line.
+       The top read 8.4% there, and no check measured the top grid's share of carrying the partitions' current.
+     - serious
+     - The flat IR check draws each partition's current over its own grid from its own run's cell powers. It read
+       the top's share at 2.45% on VSS under the west SRAM rows, so M6 and M7 over the partitions take the SRAM
+       grid's pitches and M8 runs every 6.4 um.
+     - ``make ir-flat`` in run signoff-3, and ``tests/ir_flat_bad.sh`` (via stacks removed over one partition).
+   * - H
+     - The functional constraints hold ``scan_en`` low, so the timer left the scan enable's buffer tree out of
+       every slew repair. Sign-off checks it, and an INVx1 of the tree drove eleven loads at 339 ps.
+     - minor
+     - The partition's ECO repairs slew with ``scan_en`` free of its case analysis, as the top's repairs do.
+     - Run part-route-7 and the partition run of signoff-3 (electrical group at SS, TT and FF in both modes).
+   * - I
+     - The bench checked results but not when a search or a skip starts, so a start rule that counted an empty
+       result queue as two beats, and held back a skip that followed a skip, survived as a mutant.
+     - minor
+     - The bench compares each start, seen through ``desc_ready``, with the start rule's schedule.
+     - ``+test=tlast`` (the mutant starts a window 313 cycles late), and the mutants check of the top run of
+       signoff-3.

@@ -498,6 +498,13 @@ because an SRAM blocks M1 to M4 over its 84 um height and M5 alone cannot cross 
 The staging register sits at the mouths of the escape channels, the engines between it and the spine edge, and the
 energy pins beside the adders. Stream pins sit low on the spine edge.
 
+As built, the channels are 21.6 um wide and the partition is 173.016 x 165.24 um (section RTL freeze). Every SRAM
+input comes from a register through one inverter, and every read bit goes into a register. These cells fill the
+top of each channel, 8.8 um from each pin edge in pin order, so the 4 um between them carry the channel's wires
+north. A row corridor of 4.32 um under the SRAM row carries wires east past the row, and during global placement
+the 6.48 um band above the row, where the channel nets turn east, keeps half of its area free. The window writer
+keeps one copy of its data registers for each bank, at that bank's channel mouth.
+
 At E = 6 a partition has 668 signal pins (732 at E = 7), all on its spine edge. On M4 at every fourth track
 (0.192 um) the 169 um edge offers 880 places.
 
@@ -639,11 +646,22 @@ Power
 
 Partitions have rails on M1 and M2, straps on M4 and M5 and supply pins on M5. The top has straps on M6 and M7 where
 the H-tree and the spine leave room, and a grid on M8 and M9. The top's supply pins are M9 strap segments on a 50 um
-array for each net, VDD and VSS offset by 25 um, which stand for the SoC's bumps. The first power-grid run decides
-whether that pitch holds.
+array for each net, VDD and VSS offset by 25 um, which stand for the SoC's bumps.
 
 The static IR-drop limit of 3% per rail is shared out because the drops of the two levels add. A partition takes
 1% and the top 2% (7 mV and 14 mV at the typical corner's 0.70 V). Each SRAM is taken at 6 mW.
+
+As built, the top's core grid has M5 and M6 straps every 2.7 and 5.4 um, M7 straps every 21.6 um (two of them in
+the spine, clear of the clock trunk), and M8 and M9 straps 2 um wide every 6.4 and 7.2 um. Over each partition and
+each SRAM, M6 and M7 are denser (2.7 and 4.32 um), with via stacks down to the partitions' M5 straps and the
+SRAMs' own M5 straps, because a partition's 95 mW comes up through those two layers. The M8 and M9 straps are as
+wide as the kit allows, since M9 carries 0.4 ohm a square and each bump feeds it at a single point.
+
+The sign-off command's IR check puts a hardened partition's whole power on its pin nodes at its centre line, so
+it cannot judge the split. The project's flat IR check (make ir-flat) copies each partition's cells and supply
+wiring into the top, gives every cell its own level's sign-off power, feeds the bump points, and solves each rail
+twice: once from the bumps, and once with every partition M5 strap held at the supply. The second solution is the
+partition's share, and the difference is the top's.
 
 Scan
 ----
