@@ -190,6 +190,8 @@ ci-early: ci-flow
 ci-checks: ci-flow
 	$(MAKE) ci-floorplan
 	tests/check_floorplan_bad.sh
+	tests/mouth_nets_bad.sh
+	$(MAKE) handoff-views-bad
 	scripts/xcheck.sh
 	scripts/xcheck.sh --bad
 
@@ -223,6 +225,7 @@ SIGNOFF_STEPS := \
 	"signoff run signoff/rach_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)" \
 	"$(MAKE) flat-timing FLAT_SOURCE=signoff" \
 	"$(MAKE) ir-flat" \
+	"$(MAKE) ir-flat-bad" \
 	"$(MAKE) targets" \
 	"$(MAKE) scan-part scan-top" \
 	"$(MAKE) eq-part eq-top" \
