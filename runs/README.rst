@@ -207,6 +207,26 @@ estimates unless the row says sign-off; area is standard-cell area without the m
      - 0
      - not kept
      - `top-route <top-route.rst>`_
+   * - part-route-7
+     - rach_part
+     - final, views, GDS
+     - +2.8 (flow); +2.4 (sign-off timing groups)
+     - 0
+     - +3.5 (flow); +6.3 (sign-off timing groups)
+     - 612 gcell tracks over the adjusted capacity
+     - 0
+     - 11,315
+     - `part-route <part-route.rst>`_
+   * - top-route-8
+     - rach_top
+     - final, GDS
+     - +17.2 (flow, final)
+     - 0
+     - +10.7 (flow)
+     - 0
+     - 0
+     - 5,891
+     - `top-route <top-route.rst>`_
    * - signoff-1
      - both
      - whole sign-off runs

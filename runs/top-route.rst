@@ -130,3 +130,51 @@ select. The functional constraints hold ``scan_mode`` low, so the flow's slew re
 that select over 150 um to seven loads. The repair now frees ``scan_mode`` as it already freed ``scan_en``.
 
 The top's whole flow from floorplan to GDS takes under five minutes at 8 threads, most of it in detailed routing.
+
+Top on the grown partition
+==========================
+
+Top-route-8 (flow of commit 766fd0c) places the partitions of part-route-7 (173.016 x 165.24 um). The floorplan
+script derives the block from them: a die of 394.848 x 514.080 um (202,984 um2, within the 203,000 um2 of the
+limits), the arm from y = 360.72 um, the notch from x = 217.188 um and the spine from x = 177.336 to 217.512 um.
+The body's channels are 10.08 um.
+
+The grid over the partitions changed too. The flat IR check (scripts/ir_flat.tcl) on the kept layouts of
+signoff-2 read the top's share of the VSS drop at 2.45% under the west partitions' SRAM rows, where 17 mA went from
+M7 down to M6 through 72 cuts, since M7 stood every 21.6 um. Trials with ideal layers showed the drop in the M8
+spreading from the bumps and in the M6 and M7 funnel, not in the vias to M5 (2.37% with V5 to V7 ideal). M6 and M7
+over each partition now take the SRAM grid's pitches of 2.7 and 4.32 um, and M8 runs every 6.4 um instead of
+7.2 um. A trial of that grid on the kept layouts read 1.52% VSS and 1.24% VDD as the top's share.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage (top-route-8, flow)
+     - Setup at SS (ps)
+     - Hold at FF (ps)
+     - Router DRC
+     - Cell area (um2)
+   * - clock tree
+     - -8.7
+     - +10.1
+     - not run
+     - 5,737
+   * - global route, after repair
+     - +15.0
+     - +10.6
+     - not run
+     - 5,881
+   * - detailed route
+     - +17.2
+     - +7.4
+     - 0
+     - 5,881
+   * - ECO and final
+     - +17.2
+     - +10.7
+     - 0
+     - 5,891
+
+Two earlier builds of this outline, with the old grid, served only as checks of the partition views on the way. On
+the views of part-route-7's first and second ECO the top read +11.8 and +7.9 ps setup and +10.8 and +11.5 ps hold
+after its own ECO, with no router violation.
