@@ -4,8 +4,8 @@ Design review
 The architecture plan was reviewed before any design work by reviewers who had no part in it and who read only the
 requirements and the plan. They worked concrete cases through it and reported the faults they could show. The plan
 was then fixed. A second review of the settled interfaces found five more cases (rows A to E), and a review of the
-first signed-off layouts found four more (rows F to I). The specification and the interface specification carry
-every fix below.
+layouts of the first whole sign-off runs found four more (rows F to I). The specification and the interface
+specification carry every fix below.
 
 The last column names the testbench run (``+test=NAME``), the reference model self-check (``model/test_model.py``)
 or the layout run that covers the case. Pass or fail of each run is recorded with the runs, not here.

@@ -476,10 +476,10 @@ specification.
 Floorplan
 ---------
 
-Where a size derived here differs from the first estimate of the architecture plan (for example the die height of
-526.5 um against 527 um), the derived value holds. Every size in this section rests on the cell estimate of the
-Sizes section and is an estimate until the first synthesis replaces it. The die and the notch fall on the kit's site
-grid of 0.054 x 0.27 um, and the partition size is snapped to it when the outline is fixed.
+Where a size derived here differs from the first estimate (for example the die height of 526.5 um against 527 um),
+the derived value holds. The sizes in this section are the plan's, derived from the cell estimate of the Sizes
+section before the first synthesis. The outline as built is derived in section RTL freeze. The die and the notch
+fall on the kit's site grid of 0.054 x 0.27 um.
 
 Partition outline
 ~~~~~~~~~~~~~~~~~
@@ -587,7 +587,9 @@ We place each partition's clock pin at the middle of its spine edge, so the pins
 y = 274 um, 89.75 um from the split either way. At each pair's height a branch on M6 runs 20 um to each of the two
 clock pins, which face each other across the spine. Every tap is 294 um of wire from the clock pin of the die. One
 more tap of equal length and buffer count feeds the top's own tree for the spine and the arm. The script places the
-buffers, and the tree wires get double width and spacing.
+buffers, and the tree wires get double spacing at the least width, because the kit's width table for M6 and M7
+has no double width. As built, each partition's clock pin sits at 0.32 of its spine edge, and the split lies
+midway between the two pairs' pin heights.
 
 .. list-table::
    :header-rows: 1
@@ -644,7 +646,8 @@ aligned across the spine.
 Power
 -----
 
-Partitions have rails on M1 and M2, straps on M4 and M5 and supply pins on M5. The top has straps on M6 and M7 where
+Partitions have rails on M1 and M2 and straps on M5, which also carry the supply pins. On M4 the grid is the
+SRAMs' own supply bars. The top has straps on M6 and M7 where
 the H-tree and the spine leave room, and a grid on M8 and M9. The top's supply pins are M9 strap segments on a 50 um
 array for each net, VDD and VSS offset by 25 um, which stand for the SoC's bumps.
 
@@ -652,9 +655,9 @@ The static IR-drop limit of 3% per rail is shared out because the drops of the t
 1% and the top 2% (7 mV and 14 mV at the typical corner's 0.70 V). Each SRAM is taken at 6 mW.
 
 As built, the top's core grid has M5 and M6 straps every 2.7 and 5.4 um, M7 straps every 21.6 um (two of them in
-the spine, clear of the clock trunk), and M8 and M9 straps 2 um wide every 6.4 and 7.2 um. Over each partition and
-each SRAM, M6 and M7 are denser (2.7 and 4.32 um), with via stacks down to the partitions' M5 straps and the
-SRAMs' own M5 straps, because a partition's 95 mW comes up through those two layers. The M8 and M9 straps are as
+the spine, clear of the clock trunk), and M8 and M9 straps 2 um wide every 6.4 and 7.2 um. Over each partition M6 and
+M7 are denser (2.7 and 4.32 um), with via stacks down to the partitions' M5 straps, because a partition's 95 mW
+comes up through those two layers. Over each SRAM M5 and M7 are denser (2.16 and 4.32 um). The M8 and M9 straps are as
 wide as the kit allows, since M9 carries 0.4 ohm a square and each bump feeds it at a single point.
 
 The sign-off command's IR check puts a hardened partition's whole power on its pin nodes at its centre line, so
@@ -745,8 +748,8 @@ The outline at the freeze followed from a partition utilization of 62% over the 
 taps, tree, repair and hold buffers. The routed partition then read 64.4% (run signoff-2), since the layout added
 more than the 12%: 16,836 um2 of cells, taps and SRAMs over a core of 26,142 um2.
 
-The outline is now derived from that routed figure. At 62% the partition needs a core of 27,155 um2. On the site
-grid (0.054 um) and the row grid (0.27 um) that is 168.696 x 160.92 um, and with the 2.16 um margins a die of
+The outline is now derived from that routed figure. At 62% the partition needs a core of 27,155 um2. The nearest
+core on the site grid (0.054 um) and the row grid (0.27 um) is 168.696 x 160.92 um (27,146 um2), and with the 2.16 um margins a die of
 173.016 x 165.24 um (28,589 um2). The block follows from the top floorplan's own rule: two partitions and the
 40.176 um spine across the body with 4.32 um margins give 394.848 um, and 1.3 times that on the 2.16 um grid gives
 514.08 um (202,984 um2). The limits hold the die at most 28,600 um2 for the partition and 203,000 um2 for the

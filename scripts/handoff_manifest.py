@@ -99,7 +99,7 @@ def check_sdc(path):
     for number, line in enumerate(read_text(path).splitlines(), 1):
         code = line.split("#", 1)[0]
         if re.search(r"^\s*source\b|at_mean_arrival|mean_clock_arrival", code):
-            problems.append(f"{os.path.basename(path)} line {number} still needs the helper: {line.strip()}")
+            problems.append(f"{os.path.basename(path)} line {number} still needs the sign-off SDC procedures: {line.strip()}")
     return problems
 
 

@@ -189,7 +189,7 @@ if {[string trim $chunk] ne ""} {
 
 set figures [join [lmap {clock mean} $means {format "%s %.2f ps (early %.2f, late %.2f)" $clock {*}$mean}] ", "]
 set header [list \
-  "# Plain constraints from $source_file at $corner, which read without the helper file that it sources." \
+  "# Plain constraints from $source_file at $corner, which read without the sign-off SDC procedures." \
   "# Port budgets count from the mean clock arrival at the registers, here as numbers for $corner on" \
   "# $layout: $figures." \
   "# Input delays add the late mean under -max and the early one under -min, output delays subtract the" \

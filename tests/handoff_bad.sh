@@ -74,10 +74,10 @@ make_case stray
 printf 'x\n' > "$out/stray/handoff/rach_top_old.lib"
 expect stray 1 "rach_top_old.lib is no hand-off view"
 
-make_case helper
+make_case sourced
 printf 'source /opt/signoff/sdc.tcl\nset_input_delay {*}[at_mean_arrival clk] -max 340 [get_ports desc_valid]\n' \
-  > "$out/helper/handoff/rach_top_func_ss.sdc"
-expect helper 1 "rach_top_func_ss.sdc line 1 still needs the helper"
+  > "$out/sourced/handoff/rach_top_func_ss.sdc"
+expect sourced 1 "rach_top_func_ss.sdc line 1 still needs the sign-off SDC procedures"
 
 make_case no_notch
 sed -i 's/RECT 0 0 10 9 ;/RECT 0 0 10 13 ;/' "$out/no_notch/handoff/rach_top.lef"

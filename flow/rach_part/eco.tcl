@@ -12,9 +12,9 @@ time_extracted $build_dir/5_route.spef $signoff_corners
 report_stage eco_before
 
 # REPAIR
-# Ports get buffers, and slew and setup are mended by threshold swaps, which keep every cell's footprint
-# and wires; a full setup repair on the routed block rerouted a fifth of the nets and left the router 603
-# violations. Every cell that stands now is locked, so legalizing moves only the new ones.
+# Ports get buffers, slew drivers go to SLVT and then to a larger size or a buffer, and setup is mended by
+# threshold swaps alone. A full setup repair on the routed block had rerouted a fifth of the nets. Every
+# cell that stands now is locked, so legalizing moves only the new and resized ones.
 set before [layout_snapshot]
 remove_fillers
 global_route -start_incremental
@@ -95,7 +95,7 @@ detailed_placement
 lock_unchanged_cells $before PLACED
 
 # REROUTE
-# Only the nets of new cells (port and hold buffers) lose their wires and are routed again.
+# Nets of new, resized or moved cells lose their wires and are routed again.
 set touched [touched_nets $before]
 puts "eco: [llength $touched] nets changed and routed again"
 foreach net $touched {

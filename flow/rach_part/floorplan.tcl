@@ -9,8 +9,9 @@ read_timing_setup $sdc_file
 
 # OUTLINE
 # The routed partition of the frozen outline held 16,836 um2 of cells, taps and SRAMs in a core of 26,142 um2
-# (64.4%), so 62% asks for 27,155 um2: 168.70 x 160.92 um on the site and row grid. The 3.19 um of added
-# width widen both escape channels, and the logic keeps 52 um beside the 114 um of the SRAM row and its halo.
+# (64.4%), so 62% asks for 27,155 um2. The nearest core on the site and row grid is 168.70 x 160.92 um. The
+# 3.19 um of added width widen both escape channels, and the logic keeps 52 um beside the 114 um of the SRAM
+# row and its halo.
 set core_width 168.696
 set core_height 160.92
 set margin 2.16

@@ -21,12 +21,11 @@ proc snap {value step} {
 }
 
 # OUTLINE
-# The partition's view gives the sizes. Across the body stand two partitions of 169.8 um and the 40.2 um
-# spine between their pin edges, with margins of 4.32 um, so the die is 388.5 um wide and, at 1.3 times
-# that on the 2.16 um grid that rows and M4 tracks share, 505.4 um tall. The body is the south 0.7 of the
-# height (354.2 um) and holds two partitions of 162.3 um. The 29.7 um left over go to the south margin,
-# the channel between the pairs and the gap under the arm, about 10 um each. The notch takes the
-# north-east 0.45 of the width and 0.3 of the height (174.8 x 151.2 um).
+# The partition's view gives the sizes. Across the body stand two partitions and the 40.2 um spine between
+# their pin edges, with margins of 4.32 um. The die is 1.3 times as tall as wide, on the 2.16 um grid that
+# rows and M4 tracks share. The body is the south 0.7 of the height and holds two partitions, and what is
+# left over goes to the south margin, the channel between the pairs and the gap under the arm, about 10 um
+# each. The notch takes the north-east 0.45 of the width and 0.3 of the height.
 set part_master [[ord::get_db] findMaster $partition_master]
 set dbu [$block getDbUnitsPerMicron]
 set part_width [expr {double([$part_master getWidth]) / $dbu}]
