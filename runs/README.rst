@@ -247,6 +247,16 @@ estimates unless the row says sign-off; area is standard-cell area without the m
      - partition and top: 0 router violations, DRC clean
      - partition 11,108
      - `signoff-2 <signoff-2.rst>`_
+   * - signoff-3
+     - both
+     - clean make signoff of commit c9126b9: both levels rebuilt, whole sign-off runs, own checks, hand-off
+     - partition +2.4; top +19.8; flat +5.5
+     - 
+     - partition +6.3; top +10.1; flat +7.0
+     - 
+     - partition and top: 0 router violations, DRC clean; partition SIGNOFF PASS, top OPEN on IR (tool)
+     - partition 11,317; top 5,910
+     - `signoff-3 <signoff-3.rst>`_
    * - flat-timing
      - both, flat
      - final netlists with the flow's and with the sign-off runs' parasitics

@@ -9,6 +9,92 @@ insertion delay at every register (at most 646 ps), the skew over both levels (a
 H-tree's five taps (at most 15 ps) and the port registers' distance from the mean arrival (at most 30 ps). The SDC
 sets no clock slew limit, so clock-path slew is not measured here.
 
+Run of signoff-3
+----------------
+
+``make flat-timing FLAT_SOURCE=signoff`` in the clean ``make signoff`` run of commit c9126b9 (runs/signoff-3.rst):
+the netlists and per-corner SPEF of both levels' whole sign-off runs, part-route-7 and top-route-8, 303,777
+instances and 62,187 register clock pins, 18 seconds a mode and corner at 4 threads. Every item passed (FLAT
+TIMING PASS). The cross-spine columns give the worse of the two pairs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - Setup (ps)
+     - Hold (ps)
+     - Cross-spine setup / hold (ps)
+     - Insertion (ps)
+     - Skew (ps)
+     - Tap spread (ps)
+     - Port registers from the mean (ps)
+   * - func SS
+     - +5.5
+     - +31.1
+     - +66.6 / +164.1
+     - 408.9
+     - 36.5
+     - 7.2
+     - 19.2
+   * - func TT
+     - +118.9
+     - +18.6
+     - +235.0 / +105.5
+     - 323.8
+     - 30.4
+     - 5.9
+     - 14.9
+   * - func FF
+     - +158.6
+     - +7.0
+     - +325.3 / +72.8
+     - 279.7
+     - 29.0
+     - 5.3
+     - 13.7
+   * - shift SS
+     - +356.5
+     - +31.1
+     - +9,386.6 / +164.1
+     - 408.9
+     - 36.5
+     - 7.2
+     - not judged in shift
+   * - shift TT
+     - +470.9
+     - +18.6
+     - +9,555.0 / +105.5
+     - 323.8
+     - 30.4
+     - 5.9
+     - not judged in shift
+   * - shift FF
+     - +529.6
+     - +7.0
+     - +9,645.3 / +72.8
+     - 279.7
+     - 29.0
+     - 5.3
+     - not judged in shift
+
+Worst paths of the clock ``clk`` (func SS setup, func FF hold)::
+
+    Startpoint: u_part_ne/g_engine[2].u_engine.u_imag_square.upper_middle[1]$_DFF_P_
+    Endpoint: u_part_ne/g_engine[2].u_engine.u_imag_square.high_middle[13]$_DFF_P_
+               5.47   slack (MET)
+    Startpoint: u_part_ne/g_engine[1].u_engine.u_square_pair.g_output[1].g_kept.kept[32]$_DFF_P_
+    Endpoint: u_part_ne/u_neighbor_add.nrg_out_data[20]$_DFF_P_
+               6.97   slack (MET)
+
+The worst setup lies inside a partition's squaring stage. The worst hold runs from an engine's output register to
+the neighbour add's output register in the same partition, and reads +7.0 ps flat against +6.3 ps at the
+partition's own sign-off. Taps at SS: u_part_sw 110.0, u_part_se 110.0, u_part_nw 112.3, u_part_ne 112.2 and the
+top's own tree 105.0 ps. The twenty SRAM clock pins arrive at 360 to 397 ps at SS, outside the skew figure, which
+counts registers.
+
+Earlier runs
+------------
+
 Run on the final layouts of part-route-6 and top-route-7 (flow's extraction, one SPEF for every corner; 1 minute 36
 seconds at 4 threads). Every item passed (FLAT TIMING PASS).
 
