@@ -1,14 +1,16 @@
 Pinfish-RACH integration notes
 ==============================
 
-Pinfish-RACH is placed in the SoC as one hard block (``rach_top``) with four copies of its partition
-(``rach_part``) inside. This note gives what chip integration needs to place it, connect it and time it. The
-ports, their formats and the registers are in the Pinfish-RACH interface specification, and the design behind them
-is in the Pinfish-RACH specification.
+Pinfish-RACH is placed in the SoC as one hard block (``rach_top``), an L of 394.848 x 514.080 um with four copies
+of its partition (``rach_part``) inside. The four antenna streams, ``clk`` and ``rst_n`` enter on the south edge at
+the spine, and the descriptor, result, register and scan ports sit on the west edge of the arm. The ports, their
+formats and the registers are given in the Pinfish-RACH interface specification, and the design behind them in the
+Pinfish-RACH specification.
 
-Figures name the run that made them. "top-route-7" and "part-route-6" are the layouts of the run table, "signoff-2"
-the whole sign-off runs on them, "flat timing" the flat run across both levels with the sign-off runs' parasitics,
-and "hand-off views" the views that ``make handoff-views`` wrote from top-route-7 and part-route-6.
+The figures below come from the run of record, signoff-3, a clean ``make signoff`` run of commit c9126b9. It rebuilt
+the partition (part-route-7) and the top (top-route-8) from the committed scripts, ran the sign-off command on each
+level, ran flat timing and the flat IR check on the sign-off runs' files, and wrote the hand-off views from the same
+two layouts.
 
 Outline and notch
 -----------------
@@ -16,53 +18,46 @@ Outline and notch
 The block is an L. The outline is 1.3 times as tall as it is wide, and the north-east corner (0.45 of the width,
 0.3 of the height) belongs to the fronthaul receiver. The origin is the south-west corner of the bounding box.
 
-The outline follows from the partition's size through the top's floorplan script, which stands two partitions and
-the 40.176 um spine across the body with margins of 4.32 um and snaps the die to the site and row grid (the
-Pinfish-RACH specification, section Floorplan). The partition is about to grow to 173.016 x 165.24 um. The figures
-in the first column are derived from the floorplan scripts for that partition and must be confirmed by the next
-run. The second column is the frozen outline as built in top-route-7.
+The top's floorplan script derives the outline from the partition's size. It stands two partitions and the
+40.176 um spine across the body with margins of 4.32 um and snaps the die to the site and row grid (the
+Pinfish-RACH specification, sections Floorplan and RTL freeze).
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - Next outline, derived (to be confirmed)
-     - Frozen outline, top-route-7
-   * - partition (each of four)
+     - As built in top-route-8
+   * - partition (each of four, part-route-7)
      - 173.016 x 165.240 um
-     - 169.830 x 162.270 um
    * - bounding box
-     - 394.848 x 514.080 um
-     - 388.476 x 505.440 um
+     - 394.848 x 514.080 um (202,984 um2)
    * - notch, from its south-west corner to the box's north-east corner
      - 177.660 x 153.360 um from (217.188, 360.720)
-     - 174.798 x 151.200 um from (213.678, 354.240)
    * - block area without the notch
      - 175,738 um2
-     - 169,922 um2
    * - spine
      - x = 177.336 to 217.512 um, centre 197.424 um
-     - x = 174.150 to 214.326 um, centre 194.238 um
    * - partition rows (south edges)
      - y = 10.80 and 185.76 um
-     - y = 10.80 and 183.60 um
+   * - body channels, south to north
+     - 10.80, 9.72 and 9.72 um, with margins of 4.32 um at the west and east edges
 
-The notch starts 0.324 um west of the spine's east edge (0.648 um in top-route-7), so the spine's rows end at the
-notch edge. Nothing of the block lies in the notch: no cell, no wire and no supply strap.
+The notch starts 0.324 um west of the spine's east edge, so the spine's rows end at the notch edge. No cell, wire or
+supply strap of the block lies in the notch.
 
-The block's LEF (``rach_top.lef``) has the bounding box as its SIZE, which is always a rectangle. Its
-obstructions close M1 to M9 and the threshold-voltage layers over the L only, and leave the notch open on every
-layer, so the receiver can be placed and routed there. The kit's technology LEF defines no OVERLAP layer, so the LEF
-carries no outline polygon. A floorplanner that keeps macros apart by their SIZE must therefore be allowed to place
-the receiver inside the block's bounding box, in the notch.
+The block's LEF (``rach_top.lef``) has the bounding box as its SIZE, which is always a rectangle. Its obstructions
+close M1 to M9 and the threshold-voltage layers over the L only, and leave the notch open on every layer, so the
+receiver can be placed and routed there. The kit's technology LEF defines no OVERLAP layer, so the LEF carries no
+outline polygon. A floorplanner that keeps macros apart by their SIZE must therefore be allowed to place the
+receiver inside the block's bounding box, in the notch.
 
 Pins
 ----
 
-Every signal pin sits on the south edge at the spine or on the west edge of the arm, as in the interface
-specification's port list. The south pins stand on M5 and M7 within about 40 um either side of the spine's centre,
-where the streams enter their partitions. The west pins stand on M4, each group packed from the south end of its
-window at four M4 tracks.
+Every signal pin sits on the south edge at the spine or on the west edge of the arm, as in the port list of the
+Pinfish-RACH interface specification (section Ports). The south pins stand on M5 and M7 within 39 um either side of
+the spine's centre, where the streams enter their partitions. The west pins stand on M4, each group packed from the
+south end of its window at four M4 tracks.
 
 .. list-table::
    :header-rows: 1
@@ -70,89 +65,139 @@ window at four M4 tracks.
    * - Ports
      - Edge, layer
      - Pitch
-     - Place in top-route-7 (um)
-     - Window for the next outline, derived (um)
+     - Place in top-route-8 (um)
    * - ``ant0_*``, ``ant1_*``, ``rst_n`` (263 pins)
      - south, M5
      - 0.288 um (every sixth track)
-     - x = 155.2 to 233.2
-     - the same offsets from the spine centre, x = 158.4 to 236.4
+     - x = 158.5 to 236.4
    * - ``ant2_*``, ``ant3_*``, ``clk`` (263 pins)
      - south, M7
      - 0.256 um (every fourth track)
-     - x = 159.2 to 229.1
-     - x = 162.4 to 232.3
+     - x = 162.4 to 232.2
    * - ``scan_en``, ``scan_mode``, ``scan_in``, ``scan_out`` (74 pins)
      - west, M4
      - 0.192 um
-     - y = 358.8 to 372.8
-     - y = 365.3 to 394.2
+     - y = 365.3 to 379.4
    * - ``res_*`` (130 pins)
      - west, M4
      - 0.192 um
-     - y = 390.3 to 415.1
-     - y = 397.3 to 444.5
+     - y = 397.4 to 422.2
    * - ``desc_*`` (66 pins)
      - west, M4
      - 0.192 um
-     - y = 439.8 to 452.3
-     - y = 447.5 to 470.4
+     - y = 447.7 to 460.2
    * - ``reg_*`` (81 pins)
      - west, M4
      - 0.192 um
-     - y = 465.4 to 480.7
-     - y = 473.4 to 508.4
+     - y = 473.4 to 488.8
 
-Antennas 0 and 2 stand west of the spine's centre and antennas 1 and 3 east of it, so each stream reaches its
-partition pair without crossing the others. ``clk`` stands on M7 at the spine's centre (x = 194.256 um in top-route-7)
-and ``rst_n`` on M5 just east of it.
+Antennas 0 and 2 stand west of the spine's centre and antennas 1 and 3 east of it, so each stream reaches its side
+of the spine without crossing the others. ``clk`` stands on M7 at the spine's centre (x = 197.456 um) and ``rst_n``
+on M5 just east of it (x = 197.916 um). ``reg_clk`` and ``reg_rst_n`` open the register group at its south end
+(y = 473.436 and 473.628 um).
 
 Power
 -----
 
-The block's supply pins are its M9 straps. Each is 2 um wide, with one VDD and one VSS strap in every 7.2 um (in
-top-route-7 the VSS straps are centred at x = 4.68 + 7.2k um and the VDD straps at x = 7.88 + 7.2k um). They run
-north to south over the body, and over the arm west of the notch up to the north edge. M8 carries straps of the same
-width and pitch east to west beneath them. The SoC lands its grid on the M9 straps only, since M1 to M9 are closed
-elsewhere in the LEF.
+The block's supply pins are its M9 straps, one VDD and one VSS strap in every 7.2 um. They run north to south over
+the body, and over the arm west of the notch up to the north edge. The straps centred east of x = 214.5 um end
+1 um below the notch. M8 carries straps of the same width east to west beneath them. The SoC lands its grid on the
+M9 straps only, since M1 to M9 are closed elsewhere in the LEF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Direction
+     - Width
+     - Pitch of each net
+     - Place in top-route-8
+   * - M9 (supply pins)
+     - north to south
+     - 2 um
+     - 7.2 um
+     - VSS centred at x = 4.68 + 7.2k um, VDD at x = 7.88 + 7.2k um
+   * - M8
+     - east to west
+     - 2 um
+     - 6.4 um
+     - VSS centred at y = 2.52 + 6.4k um, VDD at y = 5.72 + 6.4k um
+   * - M7 over each partition
+     - north to south
+     - 0.544 um
+     - 4.32 um
+     - with via stacks down to the partition's M5 straps
+   * - M6 over each partition
+     - east to west
+     - 0.288 um
+     - 2.7 um
+     - with via stacks down to the partition's M5 straps
 
 The grid was designed and checked for the SoC's bumps on a 50 um array for each net, VDD and VSS offset by 25 um
-(the Pinfish-RACH specification, section Power), each bump on the nearest M9 strap of its net. The sign-off
-configuration and the flow's IR estimate feed the block at those points. A coarser landing raises the drop.
+(the Pinfish-RACH specification, section Power), each bump on the nearest M9 strap of its net. On this outline that
+gives 71 VDD and 61 VSS points, at which the sign-off configuration and the flat IR check feed the block. A coarser
+landing raises the drop.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
      - Figure
-     - Run
+     - Source
    * - block power
-     - 449.7 mW
-     - signoff-2, top
+     - 461.6 mW
+     - signoff-3, top
    * - partition power, each of four
-     - 95.3 mW
-     - signoff-2, partition
-   * - top cells and SRAMs at TT with default activity
-     - 101 mW
-     - flow estimate on top-route-7 (``make top-ir``)
+     - 98.3 mW
+     - signoff-3, partition
+   * - top cells and SRAMs
+     - 68.3 mW
+     - flat IR check in signoff-3
    * - each SRAM, added to its own view's power
      - 6 mW
-     - the specification's figure
-   * - static IR drop, partition
-     - 0.81% (share 1%)
-     - signoff-2, partition
-   * - static IR drop, top without the partitions' power
-     - 1.40% VDD, 1.47% VSS (share 2%)
-     - flow estimate on top-route-7 (``make top-ir``)
+     - the Pinfish-RACH specification, section Power
 
-The limit is 3% per rail for both levels together. The top's sign-off check reads 8.44% and 8.55% because it puts
-each partition's power on a few points of its pins, which is a limit of that check (see Open items).
+The limit of static IR drop is 3% per rail for both levels together, shared out as 1% inside a partition and 2% at
+the top. The flat IR check (``make ir-flat``, described in the Pinfish-RACH specification, section Power) splits the
+block's drop between the two levels.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Static IR drop
+     - VDD
+     - VSS
+     - Limit
+     - Run
+   * - block, both levels
+     - 1.62%
+     - 1.62%
+     - 3%
+     - flat IR check in signoff-3
+   * - top's share
+     - 1.29%
+     - 1.51%
+     - 2%
+     - flat IR check in signoff-3
+   * - partitions' share
+     - 0.86%
+     - 0.76%
+     - 1%
+     - flat IR check in signoff-3
+   * - partition on its own pins
+     - 0.81%
+     - 0.63%
+     - 1%
+     - signoff-3, partition
+
+The sign-off command's own IR check of the top reads higher, because it puts each partition's power on a few nodes
+at its centre. That is a limit of the check (see Open items).
 
 Clocks
 ------
 
 ``clk`` (680 ps) enters on M7 at the south edge at the spine. A scripted H-tree (``htree.tcl`` of the hand-off
-folder) takes it up the spine on M7 to a split midway between the two pairs' clock pins, out on two arms of equal
+views) takes it up the spine on M7 to a split midway between the two pairs' clock pins, out on two arms of equal
 length, and over M6 stubs of equal length to the four partition clock pins, which face each other across the spine.
 A fifth tap of the same length feeds the top's own tree for the spine and the arm. The tree's buffers are placed by
 the script. Its wires have double spacing but the least width, because the kit's width table for M6 and M7 has no
@@ -162,23 +207,35 @@ double width.
    :header-rows: 1
 
    * - Corner
-     - Partition taps (ps)
+     - ``u_part_sw`` (ps)
+     - ``u_part_se`` (ps)
+     - ``u_part_nw`` (ps)
+     - ``u_part_ne`` (ps)
      - Top's tap (ps)
      - Tap spread (ps)
    * - SS
-     - 106.4 to 108.4
-     - 102.2
-     - 6.8
+     - 110.0
+     - 110.0
+     - 112.3
+     - 112.2
+     - 105.0
+     - 7.2
    * - TT
-     - not reported
-     - not reported
-     - 5.5
+     - 88.4
+     - 88.4
+     - 90.8
+     - 90.7
+     - 84.9
+     - 5.9
    * - FF
-     - 74.1 to 76.6
-     - 72.3
-     - 4.9
+     - 77.1
+     - 77.0
+     - 79.7
+     - 79.6
+     - 74.4
+     - 5.3
 
-The taps come from top-route-7's final clock report and the spread from the flat timing run (at most 15 ps).
+The taps and their spread come from flat timing on the parasitics of signoff-3 (spread at most 15 ps).
 
 The port budgets count from the mean clock arrival at the block's registers, so the SoC must balance the clock of
 the registers that face the block's ports against that mean, measured from the block's ``clk`` pin. The block's
@@ -194,26 +251,27 @@ builder.
      - Latest register over both levels (ps)
      - Skew over both levels (ps)
    * - SS
-     - 329.9
-     - 305.8 and 354.0
-     - 374.7
-     - 26.4
+     - 363.84
+     - 337.54 and 390.13
+     - 408.9
+     - 36.5
    * - TT
-     - 259.7
-     - 241.3 and 278.0
-     - 296.2
-     - 24.6
+     - 286.26
+     - 266.25 and 306.28
+     - 323.8
+     - 30.4
    * - FF
-     - 223.0
-     - 207.7 and 238.4
-     - 255.6
-     - 24.7
+     - 245.54
+     - 228.83 and 262.25
+     - 279.7
+     - 29.0
 
-The means are those of the hand-off views. The latest register and the skew come from flat timing (limits 646 ps
-and 120 ps), which also puts every port register within 7.8 ps of the mean at SS (limit 30 ps).
+The means are those of the hand-off views, which the plain constraints take. The latest register and the skew come
+from flat timing in signoff-3 (limits 646 ps and 120 ps). Flat timing also puts every port register on ``clk``
+within 19.2 ps of the mean arrival over both levels at SS (limit 30 ps).
 
 ``reg_clk`` (5 ns, asynchronous to ``clk``) enters on M4 on the arm's west edge among the register pins and has a
-small tree of its own for 89 registers in the arm, with a mean arrival of 162.0 ps at SS (hand-off views). It needs
+small tree of its own for 89 registers in the arm, with a mean arrival of 133.58 ps at SS (hand-off views). It needs
 no balancing against ``clk``.
 
 Port timing
@@ -250,18 +308,18 @@ Every output leaves a flip-flop, and every input is registered at the boundary e
 the load enable of the result output register. ``rst_n`` and ``reg_rst_n`` are asserted asynchronously. Their paths
 inside are bounded to 680 ps for skew and have no hold check, so the SoC's route to them is free.
 
-The block's constraints in the hand-off folder are plain SDC, with the budgets as numbers for each corner: an input
-delay adds the late mean under ``-max`` and the early mean under ``-min``, and an output delay subtracts the early
-mean under ``-max`` and the late mean under ``-min``. At SS in top-route-7 the stream inputs therefore read
-623.97 ps and 305.78 ps against the ideal ``clk`` edge at the pin. The sign-off constraints name a register near the
-mean instead, and on outputs the timer then credits the clock path that it shares with the launching register. The
-plain constraints take no such credit, because the SoC's register shares no clock path inside the block, so they
-read tighter on outputs (``ant1_tready`` at SS: +22.1 ps against +56.9 ps, hand-off views of top-route-7).
+The block's constraints in the hand-off views are plain SDC, with the budgets resolved to numbers for each corner.
+An input delay adds the late mean under ``-max`` and the early mean under ``-min``, and an output delay subtracts
+the early mean under ``-max`` and the late mean under ``-min``. At SS the stream inputs therefore read 660.13 ps and
+337.54 ps against the ideal ``clk`` edge at the pin, and ``antN_tready`` reads -67.54 ps and -390.13 ps (hand-off
+views of top-route-8). The sign-off constraints name a register near the mean instead, and on outputs the timer then
+credits the clock path that it shares with the launching register. The plain constraints take no such credit,
+because the SoC's register shares no clock path inside the block, so they read tighter on outputs.
 
-The register port is a four-phase handshake with one access at a time: ``reg_we``, ``reg_addr`` and ``reg_wdata``
-are stable while ``reg_req`` is high, ``reg_ack`` rises when a write has landed or the read data is valid, and falls
-after ``reg_req`` has fallen (the interface specification, section Register port). Its crossing to ``clk`` takes a
-few cycles of each clock, and its latency is not specified.
+The register port is a four-phase handshake with one access at a time. ``reg_we``, ``reg_addr`` and ``reg_wdata``
+are stable while ``reg_req`` is high. ``reg_ack`` rises when a write has landed or the read data is valid, and falls
+after ``reg_req`` has fallen (the Pinfish-RACH interface specification, section Register port). Its crossing to
+``clk`` takes a few cycles of each clock, and its latency is not specified.
 
 Resets
 ------
@@ -286,21 +344,21 @@ section Reset structure).
 Either reset may be asserted alone. ``rst_n`` alone resets all of the ``clk`` domain: the partitions' banks, the
 stream slices, the queues, the search control, the CFAR and the register file, and both halves of the register
 bridge. It keeps the register port's state in ``reg_clk``. ``reg_rst_n`` alone resets both halves of the bridge and
-returns the register port to idle, and leaves the register file and all traffic untouched. The specification's
-Reset structure section lists this unit by unit.
+returns the register port to idle, and leaves the register file and all traffic untouched. The Pinfish-RACH
+specification, section Reset structure, lists this unit by unit.
 
 While ``rst_n`` is asserted, ``antN_tready``, ``desc_ready`` and ``res_valid`` are low, and a source restarts its
 stream at a window boundary after it. A register access that meets either reset has the outcome given in the
-interface specification, section Register port: no request is taken while either domain is in reset, and a request
-taken before ``rst_n`` alone completes once after it.
+Pinfish-RACH interface specification, section Register port. No request is taken while either domain is in reset,
+and a request taken before ``rst_n`` alone completes once after it.
 
 Scan
 ----
 
 The block has 36 scan chains behind ``scan_in[35:0]`` and ``scan_out[35:0]``. In shift mode the tester holds
 ``scan_en`` and ``scan_mode`` at 1 and runs both clocks at 10 ns. ``scan_en`` is also the test enable of the clock
-gates, and ``scan_mode`` takes both resets straight from their pins past the synchronizers. In function the SoC holds
-both at 0.
+gates, and ``scan_mode`` takes both resets straight from their pins past the synchronizers. In function the SoC
+holds both at 0.
 
 .. list-table::
    :header-rows: 1
@@ -312,19 +370,19 @@ both at 0.
    * - 0 to 7
      - ``u_part_sw``
      - ``clk``
-     - 1,644 or 1,645
+     - 1,676 or 1,677
    * - 8 to 15
      - ``u_part_se``
      - ``clk``
-     - 1,644 or 1,645
+     - 1,676 or 1,677
    * - 16 to 23
      - ``u_part_nw``
      - ``clk``
-     - 1,644 or 1,645
+     - 1,676 or 1,677
    * - 24 to 31
      - ``u_part_ne``
      - ``clk``
-     - 1,644 or 1,645
+     - 1,676 or 1,677
    * - 32 to 34
      - top
      - ``clk``
@@ -334,8 +392,8 @@ both at 0.
      - ``reg_clk``
      - 89
 
-The lengths are those of the scan shift simulation (``make scan-part scan-top``, in the README's table of targets),
-which shifts a pattern through every chain at both levels without error. The kit's scan flop has only an inverted
+The lengths are those of the scan shift simulation in signoff-3 (``make scan-part scan-top``), which shifted
+592 bits through every chain at both levels without error. The kit's scan flop has only an inverted
 output, so a chain may invert its data, and the test patterns must follow each chain's polarity in the netlist. In
 shift mode every scan port has 2 ns of the 10 ns cycle outside the block.
 
@@ -343,7 +401,10 @@ Views
 -----
 
 ``make handoff-views`` collects the views into ``build/handoff`` from each level's final database and writes
-``MANIFEST.rst`` beside them, with the commit and the run that made each file. It never starts a flow stage.
+``MANIFEST.rst`` beside them, with the commit and the run that made each file. It never starts a flow stage. In
+signoff-3 the manifest names no run, because ``make signoff`` passes no run name. It gives the commit as
+``c9126b9-dirty``, because the sign-off command records its figures in the checkout before the views are collected.
+The views are those of part-route-7 and top-route-8.
 
 .. list-table::
    :header-rows: 1
@@ -355,7 +416,7 @@ Views
      - merged block GDS with the partitions in it, and the partition's own GDS
      - all
    * - ``rach_top.lef``
-     - block abstract: pins, M9 supply straps, obstructions over the L
+     - block abstract with pins, M9 supply straps and obstructions over the L
      - all
    * - ``rach_top_{ss,tt,ff}.lib``
      - block timing views, each written in a session of its own with the partitions as their timing views
@@ -387,6 +448,58 @@ itself.
 Flat timing of the block at the SoC reads ``rach_top_hier.v`` with the top's parasitics and the partition's
 parasitics under each of its four instances. The block's own views serve timing of the SoC around it.
 
+Sign-off results
+----------------
+
+In signoff-3 the sign-off command ran on each level, and the project's flat timing ran across both levels on the
+sign-off runs' netlists and parasitics.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Partition (signoff-3)
+     - Top (signoff-3)
+   * - verdict
+     - SIGNOFF PASS, 28 checks passed
+     - SIGNOFF OPEN, 28 checks passed and the IR check open
+   * - worst setup slack, SS
+     - +2.4 ps
+     - +19.8 ps
+   * - worst hold slack, FF
+     - +6.3 ps
+     - +10.1 ps
+   * - mean clock latency, SS
+     - 259 ps
+     - 367 ps
+   * - clock skew
+     - 22 ps
+     - 21 ps
+   * - port register skew, worst of both modes
+     - 13 ps
+     - 10.8 ps
+
+.. list-table::
+   :header-rows: 1
+
+   * - Flat timing (signoff-3)
+     - Worst slack
+     - Corner
+   * - setup
+     - +5.5 ps
+     - SS
+   * - hold
+     - +7.0 ps
+     - FF
+   * - cross-spine neighbour add, setup
+     - +66.6 ps
+     - SS
+   * - cross-spine neighbour add, hold
+     - +72.8 ps
+     - FF
+
+Flat timing passes in both modes at every corner.
+
 Estimates
 ---------
 
@@ -402,15 +515,15 @@ are estimates:
 Open items
 ----------
 
-The block is not signed off. These are open (the project's pending list and README):
+The block is not signed off, because the top's IR check in the sign-off command stays open. Every other check of
+both levels passes in signoff-3, and so does the flat IR check.
 
-* the partition's slew, 8 pins over the 320 ps limit at SS (worst 391 ps) on nets that the router detoured at the
-  memory channel mouths (signoff-2)
-* the top's static IR drop as the sign-off check reads it (8.44% VDD, 8.55% VSS), because the check puts each
-  partition's power on a few pin nodes. The share of the top's grid in carrying the partitions' current is
-  measured by no check
-* the top's levels check, which waits for a partition run that passes
-* the IR split of the targets, which reads the top's 8.55% from that check
-* equivalence of the partition rests for 179 of its 40,217 compare points on random simulation, not a proof
-* the outline above, which the next runs of both levels must confirm, and with it every pin place, tap latency and
-  power figure of this note
+* The top's static IR drop as the sign-off command judges it reads 2.80% VDD and 3.68% VSS against the top's 2%
+  (signoff-3). The command puts each partition's whole power on the partition's pin nodes along its centre line,
+  while a partition draws its current over its whole area through its M5 straps. The row is therefore recorded as a
+  limit of the command, and the flat IR check stands in for it (see Power). That check solves in the layout tool,
+  whose solver read about a third less drop than OpenROAD's on an earlier grid (the Pinfish-RACH README, section
+  What is closed and what is open).
+
+The run of record, signoff-3, is not a release run of the sign-off command. A release run, where one exists, is
+recorded separately in the Pinfish-RACH run table.
