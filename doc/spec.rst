@@ -697,8 +697,9 @@ the ``reg_clk`` chain never mixes with ``clk``.
 Sizes
 -----
 
-The plan estimated 68,000 cells for a partition at E = 6 and 30,000 for the top. Synthesis at SS with the
-project's settings (registers kept, scan flops not yet swapped in) gives the counts below.
+The first estimate was 68,000 cells for a partition at E = 6 and 30,000 for the top. Synthesis at SS with the
+project's settings (registers kept, scan flops not yet swapped in) gives the counts below, from the sign-off runs of
+run signoff-3 (the E = 7 figure is a trial synthesis of the first RTL).
 
 .. list-table::
    :header-rows: 1
@@ -709,7 +710,7 @@ project's settings (registers kept, scan flops not yet swapped in) gives the cou
      - SRAMs
    * - ``rach_part`` at E = 6, each of four
      - 68,000
-     - 55,407
+     - 56,150
      - 4
    * - ``rach_part`` at E = 7 (trial only)
      - 
@@ -717,18 +718,19 @@ project's settings (registers kept, scan flops not yet swapped in) gives the cou
      - 4
    * - ``rach_top`` without the partitions
      - 30,000
-     - 30,087
+     - 30,236
      - 4
    * - block at E = 6
      - 302,000
-     - 251,715
+     - 254,836
      - 20
 
 E = 6 is the setting nearest the estimate of 68,000 cells. The partition is smaller than planned because the
 staging register shifts the samples past fixed tap positions, so no lag engine needs the 8:1 offset selection that
 the estimate assumed. E = 7 gives the same 533 cycles per window, since a step still takes four cycles, and its
 schedule needs that selection again, which makes it 26,000 cells larger. E = 5 and below miss the 560-cycle limit.
-We keep E = 6 and pad nothing. Placement, the clock tree and repair add about 15% to the partition's count (66,026 placed cells at the first routed run).
+We keep E = 6 and pad nothing. Placement, the clock tree and repair add about 19% to the partition's count
+(66,576 placed cells in run signoff-3).
 
 The SRAM is ``fakeram_256x128`` behind ``rach_sram_256x128``, 16.72 x 84 um with its 267 signal pins on one edge on
 M4. The kit gives it a typical view only, so its timing is derated by 10% and every figure that rests on it is an
