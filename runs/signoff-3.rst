@@ -95,5 +95,7 @@ What was not run
 - The planted-fault test of the flat IR check (``make ir-flat-bad``) joined ``make signoff`` after this run's
   commit. It ran by hand on the kept layouts of signoff-2.
 - The flat IR check ran in the layout tool, whose solver read about a third less drop than OpenROAD's on the older
-  grid. OpenROAD's solver was not run on this layout.
+  grid. After the run, the same check ran once more on this run's files with OpenROAD's solver
+  (``IR_FLAT_TOOL=openroad``, 25 minutes) and passed too: VDD 1.65% for the block (top 1.20%, partition 0.81%),
+  VSS 1.88% (top 1.72%, partition 0.74%).
 - DRC ran on a fifth of each die's windows, as the command draws them.

@@ -82,7 +82,8 @@ Open (in signoff/pending):
   block. The row is a limit of the command ('tool:'), so the block is not signed off.
 
 Known weaknesses are listed in doc/design_review.rst, tb/README.rst and the run records. The flat IR check runs in
-the layout tool, whose solver read about a third less drop than OpenROAD's on an earlier grid. The H-tree's wires
+the layout tool by default. OpenROAD's solver reads more on the same files (VSS top share 1.72% against 1.51%),
+and passes too (runs/signoff-3.rst). The H-tree's wires
 have double spacing but not double width, since the kit's M6 and M7 width table has no such entry. The hand-off
 SDC resolves the port budgets from a mean clock arrival and reads a little tighter than the sign-off form.
 
