@@ -522,8 +522,8 @@ both levels passes in signoff-3, and so does the flat IR check.
   (signoff-3). The command puts each partition's whole power on the partition's pin nodes along its centre line,
   while a partition draws its current over its whole area through its M5 straps. The row is therefore recorded as a
   limit of the command, and the flat IR check stands in for it (see Power). That check solves in the layout tool,
-  whose solver read about a third less drop than OpenROAD's on an earlier grid (the Pinfish-RACH README, section
-  What is closed and what is open).
+  and OpenROAD's solver, which reads more, also passes on the same files (1.88% for the block and 1.72% for the
+  top's share on VSS, run signoff-3).
 
 The run of record, signoff-3, is not a release run of the sign-off command. A release run, where one exists, is
 recorded separately in the Pinfish-RACH run table.
