@@ -525,5 +525,5 @@ both levels passes in signoff-3, and so does the flat IR check.
   and OpenROAD's solver, which reads more, also passes on the same files (1.88% for the block and 1.72% for the
   top's share on VSS, run signoff-3).
 
-The run of record, signoff-3, is not a release run of the sign-off command. A release run, where one exists, is
-recorded separately in the Pinfish-RACH run table.
+Release 1.0 is the build of signoff-3 under the sign-off command's release bars (run release-1.0). The partition
+passes them. The top fails them on this IR row alone, so the block is released with that one listed miss.

@@ -257,6 +257,16 @@ estimates unless the row says sign-off; area is standard-cell area without the m
      - partition and top: 0 router violations, DRC clean; partition SIGNOFF PASS, top OPEN on IR (tool)
      - partition 11,317; top 5,910
      - `signoff-3 <signoff-3.rst>`_
+   * - release-1.0
+     - both
+     - the release bars on the build of signoff-3
+     - partition +2.4; top +19.8
+     - 
+     - partition +6.3; top +10.1
+     - 
+     - partition SIGNOFF PASS; top SIGNOFF FAIL on IR (the command's point loads, a 'tool:' row)
+     - 
+     - `release-1.0 <release-1.0.rst>`_
    * - flat-timing
      - both, flat
      - final netlists with the flow's and with the sign-off runs' parasitics

@@ -11,8 +11,10 @@ register port and the clock H-tree.
 
 The picture is the routed top of run signoff-3 (top-route-8, `make doc/layout.png`).
 
-**This design is not signed off.** A clean `make signoff` of commit c9126b9 (run signoff-3) rebuilt both levels
-to GDS and ran the sign-off command (`signoff`, the project's sign-off) on each. The partition gave SIGNOFF PASS.
+**This design is not signed off.** Release 1.0 is commit c9126b9 with one listed miss ([runs/release-1.0.rst](runs/release-1.0.rst)):
+under the release bars the partition gave SIGNOFF PASS and the top SIGNOFF FAIL on its IR group alone. A clean
+`make signoff` of that commit (run signoff-3) rebuilt both levels to GDS and ran the sign-off command (`signoff`,
+the project's sign-off) on each. The partition gave SIGNOFF PASS.
 The top gave SIGNOFF OPEN with 28 groups passed and one open: its static IR drop, which the command judges by
 putting each partition's whole power at the partition's centre (a 'tool:' row in
 [signoff/pending](signoff/pending)). The project's flat IR check, which draws each partition's current over its
@@ -23,7 +25,7 @@ own grid, stands in and passes. Every own check of `make signoff` passed.
 Figures come from run signoff-3 ([runs/signoff-3.rst](runs/signoff-3.rst)): the partition's layout part-route-7
 and the top's layout top-route-8, built by the committed scripts of commit c9126b9 from an empty build/, with the
 RTL frozen at commit 7ab07ee and its one change after the freeze (commit c2c08a1). Later commits change documents,
-comments, CI tests and the text of the pending row only. "Partition run" and "top run" are the whole sign-off runs,
+comments, the wording of two hand-off messages, CI tests and the text of the pending row only. "Partition run" and "top run" are the whole sign-off runs,
 "flat timing" is `make flat-timing` on both levels' netlists with the sign-off runs' parasitics, and "flat IR" is
 `make ir-flat`. Every figure that rests on the SRAM, whose kit view is typical only (derated by 10%), is an
 estimate.
