@@ -4,6 +4,7 @@ module rach_cfar
 (
   input  logic                      clk,
   input  logic                      rst_n,
+  input  logic                      scan_en,
   input  logic                      win_valid,
   input  logic                      win_bad,
   input  logic [31:0]               win_tag,
@@ -146,6 +147,7 @@ module rach_cfar
   rach_energy_store u_store (
     .clk            (clk),
     .rst_n          (rst_n),
+    .scan_en        (scan_en),
     .in_valid       (nrg_valid),
     .in_last        (in_last),
     .in_step        (in_step),

@@ -4,6 +4,7 @@ module rach_energy_store
 (
   input  logic                      clk,
   input  logic                      rst_n,
+  input  logic                      scan_en,
   input  logic                      in_valid,
   input  logic                      in_last,
   input  logic [6:0]                in_step,
@@ -175,12 +176,13 @@ module rach_energy_store
     assign sram_address[m] = sram_write[m] ? write_address : read_address;
 
     rach_sram_256x128 u_sram (
-      .clk   (clk),
-      .ce    (sram_ce[m]),
-      .we    (sram_write[m]),
-      .addr  (sram_address[m]),
-      .wdata (write_data),
-      .rdata (sram_data[m])
+      .clk         (clk),
+      .test_enable (scan_en),
+      .ce          (sram_ce[m]),
+      .we          (sram_write[m]),
+      .addr        (sram_address[m]),
+      .wdata       (write_data),
+      .rdata       (sram_data[m])
     );
   end
 

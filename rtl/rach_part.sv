@@ -91,16 +91,20 @@ module rach_part
   // WINDOW BANKS
   // SRAM 2b + k mod 2 holds the even or odd beats k of bank b. Every memory input comes from its own register
   // and every read word goes into one, so that both sit beside the macro and only register-to-register paths
-  // cross the block. A write therefore lands a cycle after the writer issues it.
+  // cross the block. A write therefore lands a cycle after the writer issues it. The write data and read word
+  // registers are clocked only when they take a write or a read.
   logic [3:0][127:0] read_word;
   logic [3:0]        memory_enable;
   logic [3:0]        memory_write;
+  logic [3:0]        read_done;
 
   for (genvar memory = 0; memory < 4; memory++) begin : g_memory
     logic         read_here;
     logic [7:0]   memory_address;
     logic [127:0] memory_data;
     logic [127:0] read_data;
+    logic         write_data_clk;
+    logic         read_word_clk;
 
     assign read_here = read_enable && read_bank == 1'(memory / 2);
 
@@ -117,20 +121,46 @@ module rach_part
 
     always_ff @(posedge clk) begin
       memory_address <= write_select[memory] ? write_address : read_address;
+    end
+
+    rach_clock_gate u_write_data_gate (
+      .clk         (clk),
+      .enable      (write_select[memory]),
+      .test_enable (scan_en),
+      .gclk        (write_data_clk)
+    );
+
+    always_ff @(posedge write_data_clk) begin
       memory_data <= write_data[memory / 2];
     end
 
     rach_sram_256x128 u_sram (
-      .clk   (clk),
-      .ce    (memory_enable[memory]),
-      .we    (memory_write[memory]),
-      .addr  (memory_address),
-      .wdata (memory_data),
-      .rdata (read_data)
+      .clk         (clk),
+      .test_enable (scan_en),
+      .ce          (memory_enable[memory]),
+      .we          (memory_write[memory]),
+      .addr        (memory_address),
+      .wdata       (memory_data),
+      .rdata       (read_data)
     );
 
     // READ WORD REGISTER
     always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        read_done[memory] <= 1'b0;
+      end else begin
+        read_done[memory] <= memory_enable[memory] && !memory_write[memory];
+      end
+    end
+
+    rach_clock_gate u_read_word_gate (
+      .clk         (clk),
+      .enable      (read_done[memory]),
+      .test_enable (scan_en),
+      .gclk        (read_word_clk)
+    );
+
+    always_ff @(posedge read_word_clk) begin
       read_word[memory] <= read_data;
     end
   end
@@ -165,13 +195,23 @@ module rach_part
   );
 
   // SEQUENCE SIGNS
+  // The signs, counts and biases change only in three cycles of a search's fill, so their registers and the
+  // engines' copies of the signs are clocked only then.
+  logic                                 sign_clk;
   logic [SEQ_COUNT-1:0][SEQ_TAPS-1:0]   negate_real;
   logic [SEQ_COUNT-1:0][SEQ_TAPS-1:0]   negate_imag;
   logic [SEQ_COUNT-1:0][CORR_WIDTH-1:0] bias_real;
   logic [SEQ_COUNT-1:0][CORR_WIDTH-1:0] bias_imag;
 
-  rach_sequence_signs u_signs (
+  rach_clock_gate u_sign_gate (
     .clk         (clk),
+    .enable      (sign_load || count_load || bias_load),
+    .test_enable (scan_en),
+    .gclk        (sign_clk)
+  );
+
+  rach_sequence_signs u_signs (
+    .clk         (sign_clk),
     .seq_coef    (seq_coef),
     .sign_load   (sign_load),
     .count_load  (count_load),
@@ -254,7 +294,7 @@ module rach_part
     // Sequence: an engine with a fixed sequence keeps its own copy of the signs, because each sign feeds
     // 16 taps of every such engine and a shared register would need a buffer tree in the first stage.
     if (fixed_sequence(engine) >= 0) begin : g_fixed_sequence
-      always_ff @(posedge clk) begin
+      always_ff @(posedge sign_clk) begin
         if (bias_load) begin
           lane_negate_real <= negate_real[fixed_sequence(engine)];
           lane_negate_imag <= negate_imag[fixed_sequence(engine)];

@@ -337,6 +337,7 @@ module rach_top
   rach_cfar u_cfar (
     .clk        (clk),
     .rst_n      (arm_rst_n),
+    .scan_en    (scan_en),
     .win_valid  (win_valid),
     .win_bad    (win_skipped),
     .win_tag    (win_tag),
