@@ -217,6 +217,7 @@ read_or_finish "cannot read the power tables" {
 
 set unmatched {}
 set level_power [dict create top 0.0]
+set level_cells [dict create top 0]
 set cell_count 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -240,6 +241,7 @@ foreach inst [$block getInsts] {
   if {![dict exists $level_power $level]} {
     dict set level_power $level 0.0
   }
+  dict incr level_cells $level
   dict set level_power $level [expr {[dict get $level_power $level] + $watts}]
   incr cell_count
 }
@@ -291,9 +293,38 @@ proc cell_drops {file_name nominal} {
   return $drops
 }
 
+# cut_off FILE: the levels whose cells the connectivity check lists as unconnected, with their counts.
+# OpenROAD lists at most 10,000 faults of a kind, so its counts can fall short.
+proc cut_off {file_name} {
+  global level_cells
+  if {![file readable $file_name]} {
+    return ""
+  }
+  set cells {}
+  set channel [open $file_name]
+  while {[gets $channel line] >= 0} {
+    if {[regexp {^\s*srcs:\s*inst:(\S+)} $line -> name]} {
+      set name [string map {\\ {}} $name]
+      set level [partition_of $name]
+      dict set cells [expr {$level eq "" ? "top" : $level}] $name 1
+    }
+  }
+  close $channel
+  set parts {}
+  foreach level [lsort [dict keys $cells]] {
+    lappend parts [format "%s (%d of %d cells)" $level [dict size [dict get $cells $level]] [dict get $level_cells $level]]
+  }
+  return [expr {[llength $parts] ? ", cut off: [join $parts {, }]" : ""}]
+}
+
+# A grid that is not connected fails in the solver's own check, whose list of faults names the cells cut off.
 proc solve {net_name file_name} {
-  file delete $file_name
-  analyze_power_grid -net $net_name -voltage_file $file_name
+  global out_dir
+  set faults_file $out_dir/${net_name}_faults.rpt
+  file delete $file_name $faults_file
+  if {[catch {analyze_power_grid -net $net_name -voltage_file $file_name -error_file $faults_file} message]} {
+    error "[lindex [split $message \n] 0][cut_off $faults_file]"
+  }
   if {![file exists $file_name]} {
     error "the solver wrote no $file_name"
   }

@@ -1,8 +1,7 @@
 #!/bin/sh
 # Usage: make ir-flat-bad, which gives the layout tool, the layouts and the power tables as IR_FLAT_* variables.
 # The flat IR check must fail where the top's via arrays from M9 and M8 down to M7 are taken out over one
-# partition, so that its current reaches it sideways through M7 and M6, where the vias onto that partition's
-# M5 straps are taken out, which cuts it off, and where a power table is missing.
+# partition, where the vias onto that partition's M5 straps are taken out, and where a power table is missing.
 set -u
 cd "$(dirname "$0")/.."
 build=${BUILD:-build}
@@ -17,8 +16,8 @@ for name in IR_FLAT_TOOL IR_FLAT_PART_DEF IR_FLAT_TOP_DEF IR_FLAT_PART_POWER IR_
   fi
 done
 
-# expect_failures NAME "ITEMS" ENV...: the check exits 1, ends with its summary and fails each item
-# (+ stands for a space)
+# expect_failures NAME "ITEMS" ENV...: the check exits 1, ends with its summary and fails each item, and an
+# item written ITEM=TEXT must also give that text in its line (+ stands for a space)
 expect_failures() {
   name=$1
   items=$2
@@ -26,19 +25,27 @@ expect_failures() {
   env IR_FLAT_OUT="$out/$name" IR_FLAT_DEF="$out/$name.def" IR_FLAT_TOP_POWER="$IR_FLAT_TOP_POWER" \
     IR_FLAT_PART_POWER="$IR_FLAT_PART_POWER" "$@" $IR_FLAT_TOOL scripts/ir_flat.tcl > "$out/$name.log" 2>&1
   status=$?
+  missed=0
   if [ "$status" -ne 1 ] || ! grep -q '^ir flat: [0-9]* passed, [1-9][0-9]* failed' "$out/$name.log"; then
     echo "FAIL  $name: expected a summary with failures and exit 1, got $status"
-    result=1
+    missed=1
   fi
-  for item in $items; do
-    item=$(echo "$item" | tr '+' ' ')
-    if ! grep -q "^FAIL  $item " "$out/$name.log"; then
-      echo "FAIL  $name: expected FAIL on '$item'"
-      result=1
+  for entry in $items; do
+    entry=$(echo "$entry" | tr '+' ' ')
+    item=${entry%%=*}
+    text=
+    [ "$item" = "$entry" ] || text=${entry#*=}
+    if ! grep "^FAIL  $item " "$out/$name.log" | grep -qF -- "$text"; then
+      echo "FAIL  $name: expected FAIL on '$item'${text:+ saying '$text'}"
+      missed=1
     fi
   done
-  echo "PASS  $name rejected: $(grep -c '^FAIL' "$out/$name.log") items failed"
-  grep -E '^FAIL  ' "$out/$name.log" | sed 's/^/      /'
+  if [ "$missed" -eq 0 ]; then
+    echo "PASS  $name rejected: $(grep -c '^FAIL' "$out/$name.log") items failed"
+  else
+    result=1
+  fi
+  grep -E '^(FAIL|PASS)  ' "$out/$name.log" | sed 's/^/      /'
 }
 
 # merge NAME OPTIONS...: the merged DEF of both layouts, with the merge's fault options
@@ -54,12 +61,14 @@ merge() {
 }
 
 # NO VIAS FROM M8 AND M9 OVER ONE PARTITION
+# Over a north partition the VSS straps on M7 end inside the outline, so its VSS is cut off. The VDD straps on M7
+# run out to the VDD straps on M8 that straddle its north and south edges, whose vias stay, and feed it from there.
 merge no_upper_vias --drop-vias "$partition:V7,V8"
-expect_failures no_upper_vias "VDD+top+share VSS+top+share"
+expect_failures no_upper_vias "VDD+block VDD+top+share VSS+grid=cut+off:+$partition+("
 
 # NO VIAS ONTO ONE PARTITION'S STRAPS
 merge no_strap_vias --drop-vias "$partition:V5"
-expect_failures no_strap_vias "VDD+grid VSS+grid"
+expect_failures no_strap_vias "VDD+grid=cut+off:+$partition+( VSS+grid=cut+off:+$partition+("
 
 # MISSING POWER TABLE
 expect_failures missing_power "inputs" IR_FLAT_DEF="$out/no_upper_vias.def" IR_FLAT_PART_POWER="$out/no_such.tsv"
