@@ -211,17 +211,22 @@ include tools/checks_flat.mk
 include tools/checks_ir.mk
 
 # SIGN-OFF
-# Rebuilds every level to GDS, runs the sign-off command on the partition and then the top (one whole run at a
-# time, since each needs up to 36 GB), then the own checks and the hand-off folder. Every step runs even after
-# a failure; the target fails at the end if any step failed, and each failure is the next work.
-# SIGNOFF_ARGS passes options to both runs, such as --record after a change that moves the figures. Flat
-# timing, the flat IR check and the targets read the sign-off runs' layouts, parasitics and power.
+# Rebuilds every level to GDS and writes the hand-off folder, then runs the sign-off command on the partition and
+# then the top (one whole run at a time, since each needs up to 36 GB), then the own checks. Every step runs even
+# after a failure; the target fails at the end if any step failed, and each failure is the next work.
+# SIGNOFF_RUN names the run as runs/ does (signoff-4), and the manifest gives it for both layouts. SIGNOFF_ARGS
+# passes options to both sign-off runs, such as --record after a change that moves the figures. The manifest is
+# written first and refuses a tree that differs from its commit, because --record rewrites runs/signoff.csv,
+# which is committed after the run. Flat timing, the flat IR check and the targets read the sign-off runs'
+# layouts, parasitics and power.
+SIGNOFF_RUN ?=
 SIGNOFF_JOBS ?= 4
 SIGNOFF_ARGS ?=
 SIGNOFF_STEPS := \
 	"$(MAKE) part-final part-abstract" \
-	"signoff run signoff/rach_part.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)" \
 	"$(MAKE) top-final top-gds" \
+	"$(MAKE) handoff-views HANDOFF_RELEASE=1 HANDOFF_PART_RUN=$(SIGNOFF_RUN) HANDOFF_TOP_RUN=$(SIGNOFF_RUN)" \
+	"signoff run signoff/rach_part.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)" \
 	"signoff run signoff/rach_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)" \
 	"$(MAKE) flat-timing FLAT_SOURCE=signoff" \
 	"$(MAKE) ir-flat" \
@@ -229,11 +234,11 @@ SIGNOFF_STEPS := \
 	"$(MAKE) targets" \
 	"$(MAKE) scan-part scan-top" \
 	"$(MAKE) eq-part eq-top" \
-	"scripts/xcheck.sh" \
-	"$(MAKE) handoff-views"
+	"scripts/xcheck.sh"
 
 .PHONY: signoff
 signoff:
+	@test -n "$(SIGNOFF_RUN)" || { echo "make signoff: name the run, such as SIGNOFF_RUN=signoff-4"; exit 2; }
 	@failed=0; for step in $(SIGNOFF_STEPS); do \
 	  echo "== $$step"; sh -c "$$step" || { echo "FAILED: $$step"; failed=1; }; \
 	done; exit $$failed

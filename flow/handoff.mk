@@ -2,13 +2,15 @@
 # Every view that chip integration takes, from each level's final database, with a manifest. The
 # rules read the final files of HANDOFF_PART and HANDOFF_TOP but never name them as prerequisites:
 # a stamp holds their hash, so a missing file stops the target and no flow stage is ever started.
-# HANDOFF_PART_RUN and HANDOFF_TOP_RUN name the runs of runs/ that made the two layouts.
+# HANDOFF_PART_RUN and HANDOFF_TOP_RUN name the runs of runs/ that made the two layouts. With HANDOFF_RELEASE=1
+# the manifest is refused unless both are named and the tracked files are as committed.
 HANDOFF_DIR ?= $(BUILD)/handoff
 HANDOFF_WORK ?= $(BUILD)/handoff_work
 HANDOFF_PART ?= $(PART)
 HANDOFF_TOP ?= $(TOP)
 HANDOFF_PART_RUN ?=
 HANDOFF_TOP_RUN ?=
+HANDOFF_RELEASE ?=
 HANDOFF_THREADS ?= 4
 HANDOFF_CORNERS := ss tt ff
 HANDOFF_MODES := func shift
@@ -143,7 +145,8 @@ $(HANDOFF_DIR)/rach_top_%.lib: $(HANDOFF_BLOCK_INPUTS) $(HANDOFF_DIR)/rach_top_%
 # Written anew on every call, since the commit and the state of the tree can change without the views.
 $(HANDOFF_DIR)/MANIFEST.rst: $(HANDOFF_VIEWS) scripts/handoff_manifest.py FORCE
 	python3 scripts/handoff_manifest.py --dir $(HANDOFF_DIR) --work $(HANDOFF_WORK) --part $(HANDOFF_PART) \
-		--top $(HANDOFF_TOP) --part-run "$(HANDOFF_PART_RUN)" --top-run "$(HANDOFF_TOP_RUN)"
+		--top $(HANDOFF_TOP) --part-run "$(HANDOFF_PART_RUN)" --top-run "$(HANDOFF_TOP_RUN)" \
+		$(if $(HANDOFF_RELEASE),--release)
 
 # PLANTED FAULTS
 .PHONY: handoff-views-bad

@@ -34,7 +34,7 @@ def git(*words):
     result = subprocess.run(["git", *words], cwd=REPOSITORY, capture_output=True, text=True)
     if result.returncode != 0:
         raise RuntimeError(f"git {' '.join(words)}: {result.stderr.strip()}")
-    return result.stdout.strip()
+    return result.stdout.rstrip("\n")
 
 
 def digest(path):
@@ -195,6 +195,8 @@ def main():
     parser.add_argument("--top", required=True, help="the top's final folder")
     parser.add_argument("--part-run", default="", help="run that made the partition's layout")
     parser.add_argument("--top-run", default="", help="run that made the top's layout")
+    parser.add_argument("--release", action="store_true",
+                        help="a hand-off to integration: both runs named, and the tree as committed")
     options = parser.parse_args()
 
     runs = {"part": options.part_run or "run not named", "top": options.top_run or "run not named"}
@@ -250,10 +252,23 @@ def main():
         generators = git("status", "--porcelain", "--untracked-files=all", "--", *GENERATORS).splitlines()
     except (RuntimeError, FileNotFoundError) as error:
         problems.append(f"no commit to record: {error}")
+    else:
+        if options.release and changed:
+            files = ", ".join(line[3:] for line in changed[:4]) + (", ..." if len(changed) > 4 else "")
+            problems.append(f"tracked files differ from commit {describe.removesuffix('-dirty')}: {files}")
+        if options.release and generators:
+            problems.append(f"generators differ from the commit: {', '.join(line[3:] for line in generators)}")
+    if options.release:
+        for level, run in (("partition", options.part_run), ("top", options.top_run)):
+            if not run:
+                problems.append(f"no run named for the {level}'s layout")
 
+    # A refused folder keeps no manifest of an earlier call
     if problems:
         for problem in problems:
             print(f"FAIL  {problem}")
+        if os.path.exists(os.path.join(options.dir, "MANIFEST.rst")):
+            os.remove(os.path.join(options.dir, "MANIFEST.rst"))
         print(f"hand-off manifest not written: {len(problems)} problems")
         return 1
 

@@ -1,8 +1,9 @@
 #!/bin/sh
 # Usage: tests/handoff_bad.sh [OUT_DIR]
 # The hand-off manifest must refuse a folder with a missing, stray or wrong view and levels built out of
-# order, and the plain constraints must refuse a command or a clock that they cannot resolve. A small
-# hand-made folder passes first, so that each refusal comes from its planted fault.
+# order, and a release hand-off from a tree that differs from its commit or with a run not named. The plain
+# constraints must refuse a command or a clock that they cannot resolve. A small hand-made folder passes
+# first, so that each refusal comes from its planted fault.
 set -u
 cd "$(dirname "$0")/.."
 out=${1:-${BUILD:-build}/handoff_bad}
@@ -46,14 +47,22 @@ make_case() {
   done
 }
 
-# expect NAME STATUS PATTERN: the manifest of case NAME exits with STATUS and says PATTERN
+# expect NAME STATUS PATTERN [SCRIPT OPTIONS...]: the manifest of case NAME exits with STATUS and says PATTERN,
+# written by the project's script with both runs named unless SCRIPT and OPTIONS are given
 expect() {
   name=$1
   status=$2
   pattern=$3
+  script=scripts/handoff_manifest.py
+  if [ $# -gt 3 ]; then
+    script=$4
+    shift 4
+  else
+    set -- --part-run planted --top-run planted
+  fi
   case_dir=$out/$name
-  python3 scripts/handoff_manifest.py --dir "$case_dir/handoff" --work "$case_dir/work" --part "$case_dir/part" \
-    --top "$case_dir/top" --part-run planted --top-run planted > "$out/$name.log" 2>&1
+  python3 "$script" --dir "$case_dir/handoff" --work "$case_dir/work" --part "$case_dir/part" \
+    --top "$case_dir/top" "$@" > "$out/$name.log" 2>&1
   got=$?
   if [ "$got" -ne "$status" ] || ! grep -q "$pattern" "$out/$name.log"; then
     echo "FAIL  $name: expected exit $status and '$pattern', got exit $got (see $out/$name.log)"
@@ -98,6 +107,39 @@ expect wrong_library 1 "rach_top_tt.lib holds library rach_top_ss"
 make_case out_of_order
 touch -d '2026-01-01 12:00' "$out/out_of_order/part/rach_part_ss.lib"
 expect out_of_order 1 "the top was not built on this partition"
+
+# RELEASE
+# The script is copied into a repository of its own, whose tree the cases then change.
+repository=$out/repository
+mkdir -p "$repository/scripts" "$repository/runs"
+cp scripts/handoff_manifest.py "$repository/scripts/"
+printf 'name,figure,value\n' > "$repository/runs/signoff.csv"
+git -C "$repository" init -q
+git -C "$repository" add scripts runs
+git -C "$repository" -c user.name=planted -c user.email=planted@localhost commit -q -m planted
+release_script=$repository/scripts/handoff_manifest.py
+
+make_case release
+expect release 0 "hand-off manifest: 32 files" "$release_script" --part-run signoff-9 --top-run signoff-9 --release
+if ! grep -q "The working tree was clean" "$out/release/handoff/MANIFEST.rst" \
+    || [ "$(grep -c '^     - signoff-9$' "$out/release/handoff/MANIFEST.rst")" -ne 2 ]; then
+  echo "FAIL  release: the manifest does not give a clean tree and run signoff-9 for both layouts"
+  result=1
+fi
+
+make_case dirty
+cp "$out/release/handoff/MANIFEST.rst" "$out/dirty/handoff/"
+printf 'rach_part,power_mw,98.3\n' >> "$repository/runs/signoff.csv"
+expect dirty 1 "tracked files differ from commit [0-9a-f]*: runs/signoff.csv$" \
+  "$release_script" --part-run signoff-9 --top-run signoff-9 --release
+if [ -e "$out/dirty/handoff/MANIFEST.rst" ]; then
+  echo "FAIL  dirty: the refused folder keeps its earlier manifest"
+  result=1
+fi
+git -C "$repository" checkout -q runs/signoff.csv
+
+make_case unnamed
+expect unnamed 1 "no run named for the partition's layout" "$release_script" --top-run signoff-9 --release
 
 # PLAIN CONSTRAINTS
 # expect_sdc NAME PATTERN SDC_TEXT: the conversion exits 1 and says PATTERN

@@ -94,7 +94,7 @@ SDC resolves the port budgets from a mean clock arrival and reads a little tight
 ```
 make                 # both levels to GDS and the hand-off folder build/handoff with its MANIFEST.rst
 make ci              # the test command: what CI runs
-make signoff         # every level to GDS, both sign-off runs, the own checks and the hand-off folder (outside CI)
+make signoff SIGNOFF_RUN=signoff-4   # every level to GDS, the hand-off folder, both sign-off runs, the own checks
 make flat-timing     # both levels flat, both modes, every corner (FLAT_SOURCE=signoff reads the sign-off runs' files)
 make targets         # the targets that the sign-off command does not measure
 make ir-flat         # static IR drop of the assembled block, split between the levels
