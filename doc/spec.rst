@@ -597,10 +597,10 @@ midway between the two pairs' pin heights.
    * - Budget
      - Limit
      - Plan estimate
-   * - insertion delay to any register
+   * - insertion delay to any register or SRAM clock pin
      - 646 ps
      - about 150 ps to a tap plus about 200 ps inside a partition, 350 ps
-   * - skew over all registers of both levels
+   * - skew over all registers and SRAM clock pins of both levels
      - 120 ps
      - 15 ps between taps plus 60 ps inside each tree, 75 ps
    * - spread between taps

@@ -5,9 +5,9 @@ Flat timing
 netlist and parasitics with each partition's final netlist and parasitics read under its four instances
 (``read_spef -path``), with the top's constraints, in both modes at SS, TT and FF. It judges setup and hold, the
 cross-spine neighbour add (the tail's ``nrg_in_data`` ends against the head's ``nrg_out_data`` registers), the
-insertion delay at every register (at most 646 ps), the skew over both levels (at most 120 ps), the spread of the
-H-tree's five taps (at most 15 ps) and the port registers' distance from the mean arrival (at most 30 ps). The SDC
-sets no clock slew limit, so clock-path slew is not measured here.
+insertion delay at every register and SRAM clock pin (at most 646 ps), the skew over all of them across both levels
+(at most 120 ps), the spread of the H-tree's five taps (at most 15 ps) and the port registers' distance from the
+mean register arrival (at most 30 ps). The SDC sets no clock slew limit, so clock-path slew is not measured here.
 
 Run of signoff-3
 ----------------

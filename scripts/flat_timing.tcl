@@ -82,7 +82,9 @@ set part_spef [string map [list "{corner}" $corner] [setting FLAT_PART_SPEF ""]]
 set top_spef [string map [list "{corner}" $corner] [setting FLAT_TOP_SPEF ""]]
 set partitions [setting FLAT_PARTITIONS {u_part_sw u_part_se u_part_nw u_part_ne}]
 set top_tap [setting FLAT_TOP_TAP htree_top/Y]
-set macro_masters [setting FLAT_MACROS fakeram_256x128]
+set sram_master [setting FLAT_SRAM_MASTER fakeram_256x128]
+set sram_clock_pin [setting FLAT_SRAM_CLOCK_PIN clk]
+set sram_count [setting FLAT_SRAM_COUNT 20]
 set gate_pattern [setting FLAT_CLOCK_GATES ICG*]
 set ideal_clocks [setting FLAT_IDEAL_CLOCKS 0]
 set main_clock clk
@@ -249,11 +251,11 @@ run_item parasitics {
 
 # CLOCKED REGISTERS
 # Each register's latency is taken midway between its early and late arrival, and its insertion delay at the
-# late one. Macros and clock gates are no sinks of the tree.
+# late one. SRAMs are counted apart from the registers, and clock gates are no sinks of the tree.
 proc is_sink {pin} {
-  global macro_masters gate_pattern
+  global sram_master gate_pattern
   set master [get_property [$pin instance] ref_name]
-  return [expr {$master ni $macro_masters && ![string match $gate_pattern $master]}]
+  return [expr {$master ne $sram_master && ![string match $gate_pattern $master]}]
 }
 
 proc clock_arrival {pin clock} {
@@ -264,10 +266,19 @@ proc clock_arrival {pin clock} {
   return [list $early $late]
 }
 
+proc level_of {pin_name} {
+  global partitions
+  foreach partition $partitions {
+    if {[string match $partition/* $pin_name]} {
+      return $partition
+    }
+  }
+  return top
+}
+
 set latencies [dict create]
 set register_of [dict create]
 set unclocked {}
-set macro_latencies {}
 run_item "clocked registers" {
   foreach clock [all_clocks] {
     set name [get_name $clock]
@@ -281,8 +292,6 @@ run_item "clocked registers" {
       dict set register_of [get_full_name [$pin instance]] [get_full_name $pin]
       if {[is_sink $pin]} {
         dict set latencies $name [get_full_name $pin] [list [expr {($early + $late) / 2.0}] $late]
-      } else {
-        lappend macro_latencies [list [get_full_name $pin] [expr {($early + $late) / 2.0}]]
       }
     }
   }
@@ -293,6 +302,34 @@ run_item "clocked registers" {
   set sinks [llength [lmap pin $register_pins {expr {[is_sink $pin] ? $pin : [continue]}}]]
   report_item [expr {[llength $unclocked] == 0 && $clocked == $sinks && $clocked > 0}] "clocked registers" \
     "$clocked of $sinks register clock pins have a rising arrival; [llength $unclocked] without [lrange $unclocked 0 2]"
+}
+
+# SRAM CLOCK PINS
+# The SRAMs' clock pins are sinks of the same tree. They are found by master and pin name, because a buffer or a
+# clock gate may stand in front of each.
+set sram_latencies [dict create]
+run_item "SRAM clock pins" {
+  set cells [get_cells -quiet -hierarchical -filter "ref_name == $sram_master" *]
+  set by_level [dict create]
+  set unclocked_srams {}
+  foreach cell $cells {
+    set pin [get_pins -quiet -of_objects $cell -filter "lib_pin_name == $sram_clock_pin"]
+    if {[llength $pin] != 1} {
+      error "[get_full_name $cell] has no pin $sram_clock_pin"
+    }
+    set pin_name [get_full_name $pin]
+    dict incr by_level [level_of $pin_name]
+    set arrival [clock_arrival $pin $main_clock]
+    if {$arrival eq ""} {
+      lappend unclocked_srams $pin_name
+      continue
+    }
+    lassign $arrival early late
+    dict set sram_latencies $pin_name [list [expr {($early + $late) / 2.0}] $late]
+  }
+  set counts [lmap {level count} $by_level {format "%s %d" $level $count}]
+  report_item [expr {[llength $cells] == $sram_count && [dict size $sram_latencies] == $sram_count}] "SRAM clock pins" \
+    "[dict size $sram_latencies] of [llength $cells] $sram_master/$sram_clock_pin have a rising $main_clock arrival (expected $sram_count); [join $counts {, }]; [llength $unclocked_srams] without [lrange $unclocked_srams 0 2]"
 }
 
 # SLACK BY PATH GROUP
@@ -375,8 +412,8 @@ foreach {head tail} $neighbour_pairs {
 }
 
 # CLOCK FIGURES
-# The main clock across both levels: insertion delay at every register, skew over all of them, the spread of
-# the H-tree's taps, and the port registers against the mean arrival that the port budgets count from.
+# The main clock across both levels: insertion delay and skew over every register and SRAM clock pin, the spread
+# of the H-tree's taps, and the port registers against the mean arrival that the port budgets count from.
 proc latency_table {clock} {
   global latencies ideal_clocks
   if {$ideal_clocks} {
@@ -388,56 +425,61 @@ proc latency_table {clock} {
   return [dict get $latencies $clock]
 }
 
-proc level_of {pin_name} {
-  global partitions
-  foreach partition $partitions {
-    if {[string match $partition/* $pin_name]} {
-      return $partition
-    }
+proc sram_table {} {
+  global sram_latencies
+  if {[dict size $sram_latencies] == 0} {
+    error "no SRAM clock pin has a clock arrival"
   }
-  return top
+  return $sram_latencies
+}
+
+proc range_of {values} {
+  return "[ps [tcl::mathfunc::min {*}$values]]-[ps [tcl::mathfunc::max {*}$values]]"
 }
 
 set clock_mean ""
 run_item "insertion delay" {
-  set table [latency_table $main_clock]
+  set registers [latency_table $main_clock]
+  set srams [sram_table]
   set worst_pin ""
   set worst 0.0
-  set file_name $out_dir/clock_latency.tsv
-  set channel [open $file_name w]
-  puts $channel "pin\tmidway_ps\tlate_ps"
-  dict for {pin values} $table {
-    lassign $values midway late
-    puts $channel "$pin\t[ps $midway]\t[ps $late]"
-    if {$worst_pin eq "" || $late > $worst} {
-      set worst $late
-      set worst_pin $pin
+  set channel [open $out_dir/clock_latency.tsv w]
+  puts $channel "pin\tsink\tmidway_ps\tlate_ps"
+  foreach {sink table} [list register $registers sram $srams] {
+    dict for {pin values} $table {
+      lassign $values midway late
+      puts $channel "$pin\t$sink\t[ps $midway]\t[ps $late]"
+      if {$worst_pin eq "" || $late > $worst} {
+        set worst $late
+        set worst_pin $pin
+      }
     }
   }
   close $channel
+  set register_late [lmap values [dict values $registers] {lindex $values 1}]
+  set sram_late [lmap values [dict values $srams] {lindex $values 1}]
   report_item [expr {$worst <= $max_latency}] "insertion delay" \
-    "late [ps $worst] ps at $worst_pin (at most $max_latency), [dict size $table] registers"
+    "late [ps $worst] ps at $worst_pin (at most $max_latency) over [dict size $registers] registers and [dict size $srams] SRAM clock pins; registers up to [ps [tcl::mathfunc::max {*}$register_late]], SRAM clock pins [range_of $sram_late]"
 }
 
 run_item "clock skew" {
-  set table [latency_table $main_clock]
+  set registers [latency_table $main_clock]
+  set srams [sram_table]
   set by_level [dict create]
-  dict for {pin values} $table {
+  dict for {pin values} $registers {
     dict lappend by_level [level_of $pin] [lindex $values 0]
   }
-  set all [concat {*}[dict values $by_level]]
-  set low [tcl::mathfunc::min {*}$all]
-  set high [tcl::mathfunc::max {*}$all]
-  set clock_mean [expr {[tcl::mathop::+ {*}$all] / [llength $all]}]
-  set figures [lmap {level values} $by_level {
-    format "%s %s-%s" $level [ps [tcl::mathfunc::min {*}$values]] [ps [tcl::mathfunc::max {*}$values]]
-  }]
-  report_item [expr {$high - $low <= $max_skew}] "clock skew" \
-    "[ps [expr {$high - $low}]] ps over both levels (at most $max_skew), mean [ps $clock_mean]; [join $figures {, }]"
-  if {[llength $macro_latencies] > 0} {
-    set values [lmap entry $macro_latencies {lindex $entry 1}]
-    note "macro clock pins" "[llength $values] macro clock pins at [ps [tcl::mathfunc::min {*}$values]]-[ps [tcl::mathfunc::max {*}$values]] ps, outside the skew"
-  }
+  set register_times [concat {*}[dict values $by_level]]
+  set sram_times [lmap values [dict values $srams] {lindex $values 0}]
+  set all [concat $register_times $sram_times]
+  set skew [expr {[tcl::mathfunc::max {*}$all] - [tcl::mathfunc::min {*}$all]}]
+  set register_skew [expr {[tcl::mathfunc::max {*}$register_times] - [tcl::mathfunc::min {*}$register_times]}]
+
+  # The port budgets count from the registers' mean, so the SRAM pins stay out of it
+  set clock_mean [expr {[tcl::mathop::+ {*}$register_times] / [llength $register_times]}]
+  set figures [lmap {level values} $by_level {format "%s %s" $level [range_of $values]}]
+  report_item [expr {$skew <= $max_skew}] "clock skew" \
+    "[ps $skew] ps over registers and SRAM clock pins of both levels (at most $max_skew); registers alone [ps $register_skew], mean [ps $clock_mean]; [join $figures {, }]; SRAM clock pins [range_of $sram_times]"
 }
 
 run_item "tap spread" {

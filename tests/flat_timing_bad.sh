@@ -1,8 +1,8 @@
 #!/bin/sh
 # Usage: tests/flat_timing_bad.sh [STAGE]
 # Flat timing must fail on clock limits that the layouts of STAGE (default 4_cts, the first with a clock
-# tree) cannot meet, on a missing parasitics file, on parasitics of the wrong level, and on a session that
-# ends without its summary. One mode and corner keep it short.
+# tree) cannot meet, on a late SRAM clock pin, on a missing parasitics file, on parasitics of the wrong
+# level, and on a session that ends without its summary. One mode and corner keep it short.
 set -u
 cd "$(dirname "$0")/.."
 stage=${1:-4_cts}
@@ -34,8 +34,31 @@ expect_failures() {
 }
 
 # TIGHTENED CLOCK LIMITS
-expect_failures tightened "insertion+delay clock+skew tap+spread port+registers" \
-  FLAT_MAX_LATENCY=100 FLAT_MAX_SKEW=5 FLAT_MAX_TAP_SPREAD=1 FLAT_MAX_PORT_OFFSET=1
+expect_failures tightened "insertion+delay clock+skew tap+spread port+registers SRAM+clock+pins" \
+  FLAT_MAX_LATENCY=100 FLAT_MAX_SKEW=5 FLAT_MAX_TAP_SPREAD=1 FLAT_MAX_PORT_OFFSET=1 FLAT_SRAM_COUNT=21
+
+# DELAY ON AN SRAM CLOCK NET
+# The top's parasitics of the first run, with every resistor of one SRAM clock net set to 10 kohm, which delays
+# that pin by hundreds of ps through the SRAM's pin capacitance. The net is found by the SRAM's master and clock
+# pin, whatever drives it. The skew must fail, and the pin must be the latest sink.
+top_spef=$(sed -n 's/^flat timing: [^ ]* (\([^)]*\)) with .*/\1/p' "$out/tightened.log" | sed "s/{corner}/$FLAT_CORNERS/")
+if [ -r "$top_spef" ] && awk '
+    /^\*D_NET / { net = $2; resistance = 0 }
+    !planted && /^\*I [^ ]+:clk I .*\*D fakeram_256x128/ { target = net }
+    /^\*RES/ { resistance = (net == target) }
+    /^\*END/ { if (resistance) planted = 1; resistance = 0 }
+    resistance && NF == 4 && $1 ~ /^[0-9]+$/ { $4 = 10000 }
+    { print }
+    END { exit !planted }' "$top_spef" > "$out/sram_delay.spef"; then
+  expect_failures sram_delay "clock+skew" FLAT_TOP_SPEF=$out/sram_delay.spef
+  if ! grep -qE "(PASS|FAIL)  insertion delay +late [0-9.]* ps at [^ ]*/clk \(" "$out/sram_delay.log"; then
+    echo "FAIL  sram_delay: the latest sink is no SRAM clock pin"
+    result=1
+  fi
+else
+  echo "FAIL  sram_delay: no SRAM clock net in the top's parasitics '$top_spef'"
+  result=1
+fi
 
 # MISSING PARASITICS
 expect_failures missing_spef "inputs" FLAT_PART_SPEF=$out/no_such.spef
