@@ -25,8 +25,9 @@ set core_west [expr {double([[$block getCoreArea] xMin]) / $dbu}]
 # M8 and M9 are thin (0.4 ohm a square) and the bumps feed them at single points, so they carry straps of
 # 2 um, the widest that the kit's rules allow, every 6.4 um on M8 and 7.2 um on M9. With 1.6 um straps
 # every 21.6 um the top's first full sign-off read 5.7% of drop at the arm's SRAMs, and with M8 every 7.2 um
-# the flat IR check read 2.45% on VSS at the west partitions' SRAMs, beyond the top's 2%. The M9 offset keeps a VSS and a VDD strap
-# centred at 11.88 and 15.08 um plus multiples of 21.6 um, where the bump points lie.
+# the flat IR check read 2.45% on VSS at the west partitions' SRAMs, beyond the top's 2%. The M9 offset
+# keeps a VSS and a VDD strap centred at 11.88 and 15.08 um plus multiples of 21.6 um, where the bump
+# points lie.
 set spine_center [expr {($spine_west + $spine_east) / 2.0}]
 set m7_pitch 21.6
 set m7_set 1.632
