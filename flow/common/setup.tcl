@@ -170,6 +170,14 @@ proc command_text {args} {
   return $text
 }
 
+proc bus_bits {name width} {
+  set bits {}
+  for {set bit 0} {$bit < $width} {incr bit} {
+    lappend bits "$name\[$bit\]"
+  }
+  return $bits
+}
+
 proc read_text {file_name} {
   set channel [open $file_name]
   set text [read $channel]

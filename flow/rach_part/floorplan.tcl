@@ -91,13 +91,6 @@ foreach box $channels {
 # All pins sit on the east edge, which faces the spine, on M4: M5 runs north, so M4 is the highest
 # layer of the partition that can leave that edge. Each energy input bit stands beside its output bit,
 # so in the mirrored copy across the spine the input lies level with the output that feeds it.
-proc bus_bits {name width} {
-  set bits {}
-  for {set bit 0} {$bit < $width} {incr bit} {
-    lappend bits "$name\[$bit\]"
-  }
-  return $bits
-}
 set edge_low $margin
 set edge_span $core_height
 proc edge_range {from to} {

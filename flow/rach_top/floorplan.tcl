@@ -170,13 +170,6 @@ foreach box $channels {
 # (0 and 2) stand west of the centre and the tails' (1 and 3) east of it. The south pair's streams are on
 # M5 and the north pair's, which run the length of the spine, on M7 above them. Clock and reset stand at
 # the centre, where the clock trunk starts.
-proc bus_bits {name width} {
-  set bits {}
-  for {set bit 0} {$bit < $width} {incr bit} {
-    lappend bits "$name\[$bit\]"
-  }
-  return $bits
-}
 proc stream_pins {antenna} {
   return [list {*}[bus_bits ant${antenna}_tdata 128] ant${antenna}_tvalid ant${antenna}_tlast ant${antenna}_tready]
 }
