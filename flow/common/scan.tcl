@@ -144,20 +144,23 @@ proc scan_order_key {inst band_dbu} {
   return [list $band $x]
 }
 
-proc stitch_scan_chains {chain_count in_prefix out_prefix {band_um 10.0}} {
+proc scan_flops {} {
   set block [ord::get_db_block]
-  set band_dbu [expr {int($band_um * [$block getDbUnitsPerMicron])}]
-
-  set keyed {}
+  set flops {}
   foreach inst [$block getInsts] {
     if {[scan_input_iterm $block $inst] ne "NULL"} {
-      lappend keyed [list {*}[scan_order_key $inst $band_dbu] $inst]
+      lappend flops $inst
     }
   }
-  set flops {}
-  foreach entry [lsort -command compare_scan_keys $keyed] {
-    lappend flops [lindex $entry 2]
-  }
+  return $flops
+}
+
+# The flops fill chains first_chain and up, on the ports scan_in[N] and scan_out[N]
+proc stitch_scan_chains {flops first_chain chain_count {band_um 10.0}} {
+  set block [ord::get_db_block]
+  set band_dbu [expr {int($band_um * [$block getDbUnitsPerMicron])}]
+  set keyed [lmap inst $flops {list {*}[scan_order_key $inst $band_dbu] $inst}]
+  set flops [lmap entry [lsort -command compare_scan_keys $keyed] {lindex $entry 2}]
 
   set total [llength $flops]
   set lengths {}
@@ -168,19 +171,20 @@ proc stitch_scan_chains {chain_count in_prefix out_prefix {band_um 10.0}} {
 
     # A first synchronizer stage at the end swaps places with the flop before it
     set tail [lindex $members end]
-    if {[string match *stage1* [$tail getName]]} {
+    if {[llength $members] > 1 && [string match *stage1* [$tail getName]]} {
       set members [lreplace $members end-1 end [lindex $members end] [lindex $members end-1]]
     }
 
-    set previous [port_net $block "$in_prefix\[$chain\]"]
+    set port [expr {$first_chain + $chain}]
+    set previous [port_net $block "scan_in\[$port\]"]
     foreach flop $members {
       connect_scan_input $block $flop $previous
       set previous [flop_output_net $block $flop]
     }
-    connect_scan_out $block "$out_prefix\[$chain\]" $previous
+    connect_scan_out $block "scan_out\[$port\]" $previous
     lappend lengths [llength $members]
   }
-  puts "scan: $total flops in $chain_count chains of [join $lengths {, }]"
+  puts "scan: $total flops in chains of [join $lengths {, }] from chain $first_chain on"
 }
 
 proc compare_scan_keys {a b} {

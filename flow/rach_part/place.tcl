@@ -123,7 +123,7 @@ foreach inst $memory_cells {
 }
 
 # SCAN CHAINS
-stitch_scan_chains 8 scan_in scan_out
+stitch_scan_chains [scan_flops] 0 8
 
 save_stage 3_1_global
 

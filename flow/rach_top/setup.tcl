@@ -92,45 +92,18 @@ proc repair_design_with_test_ports {} {
 # SCAN CHAINS
 # The partitions own scan_in[31:0]. The top's clk flops form chains 32 to 34, cut from one snake over the
 # layout as in the partitions, and the reg_clk flops form chain 35 alone, so no chain crosses clocks.
-proc stitch_top_chain {flops chain} {
-  set block [ord::get_db_block]
-  set tail [lindex $flops end]
-  if {[llength $flops] > 1 && [string match *stage1* [$tail getName]]} {
-    set flops [lreplace $flops end-1 end [lindex $flops end] [lindex $flops end-1]]
-  }
-  set previous [port_net $block "scan_in\[$chain\]"]
-  foreach flop $flops {
-    connect_scan_input $block $flop $previous
-    set previous [flop_output_net $block $flop]
-  }
-  connect_scan_out $block "scan_out\[$chain\]" $previous
-  puts "scan: chain $chain holds [llength $flops] flops"
-}
-
-proc stitch_top_chains {first_chain clock_chains register_clock {band_um 10.0}} {
-  set block [ord::get_db_block]
-  set band_dbu [expr {int($band_um * [$block getDbUnitsPerMicron])}]
-  set keyed {}
+proc stitch_top_chains {first_chain clock_chains register_clock} {
+  set clock_flops {}
   set register_flops {}
-  foreach inst [$block getInsts] {
-    if {[scan_input_iterm $block $inst] eq "NULL"} {
-      continue
-    }
+  foreach inst [scan_flops] {
     if {[[[$inst findITerm CLK] getNet] getName] eq $register_clock} {
-      lappend register_flops [list {*}[scan_order_key $inst $band_dbu] $inst]
+      lappend register_flops $inst
     } else {
-      lappend keyed [list {*}[scan_order_key $inst $band_dbu] $inst]
+      lappend clock_flops $inst
     }
   }
-  set flops [lmap entry [lsort -command compare_scan_keys $keyed] {lindex $entry 2}]
-  set total [llength $flops]
-  for {set chain 0} {$chain < $clock_chains} {incr chain} {
-    set first [expr {$chain * $total / $clock_chains}]
-    set last [expr {($chain + 1) * $total / $clock_chains - 1}]
-    stitch_top_chain [lrange $flops $first $last] [expr {$first_chain + $chain}]
-  }
-  set flops [lmap entry [lsort -command compare_scan_keys $register_flops] {lindex $entry 2}]
-  stitch_top_chain $flops [expr {$first_chain + $clock_chains}]
+  stitch_scan_chains $clock_flops $first_chain $clock_chains
+  stitch_scan_chains $register_flops [expr {$first_chain + $clock_chains}] 1
 }
 
 # FLOORPLAN REGIONS
