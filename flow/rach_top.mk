@@ -141,14 +141,17 @@ $(TOP)/reports/ir.rpt: $(TOP)/6_final.def flow/rach_top/ir.tcl $(TOP_STAGE_INPUT
 	$(TOP_ENV) $(call lay_out,flow/rach_top/ir.tcl,$(TOP)/ir.log)
 
 # PICTURES
-# The top's pictures need the partition's layout view as well.
-$(TOP)/place.png: $(TOP)/3_place.odb flow/rach_top/picture.tcl
-	ABSTRACT_DIR=$(PART_VIEW_DIR) PICTURE_DEF=$(TOP)/3_place.def PICTURE_PNG=$@ \
-	$(PICTURE_TOOL) flow/rach_top/picture.tcl > $(TOP)/picture.log 2>&1
+# The top's pictures need the partition's layout view as well, and a larger width, since the cells show only
+# at about 0.15 um a pixel.
+TOP_PICTURE_ENV := PICTURE_LEFS=$(PART_VIEW_DIR)/rach_part.lef PICTURE_WIDTH=2600
 
-$(TOP)/route.png: $(TOP)/5_route.odb flow/rach_top/picture.tcl
-	ABSTRACT_DIR=$(PART_VIEW_DIR) PICTURE_DEF=$(TOP)/5_route.def PICTURE_PNG=$@ \
-	$(PICTURE_TOOL) flow/rach_top/picture.tcl > $(TOP)/route_picture.log 2>&1
+$(TOP)/place.png: $(TOP)/3_place.odb flow/common/picture.tcl
+	$(TOP_PICTURE_ENV) PICTURE_DEF=$(TOP)/3_place.def PICTURE_PNG=$@ \
+	$(PICTURE_TOOL) flow/common/picture.tcl > $(TOP)/picture.log 2>&1
+
+$(TOP)/route.png: $(TOP)/5_route.odb flow/common/picture.tcl
+	$(TOP_PICTURE_ENV) PICTURE_DEF=$(TOP)/5_route.def PICTURE_PNG=$@ \
+	$(PICTURE_TOOL) flow/common/picture.tcl > $(TOP)/route_picture.log 2>&1
 
 # SPINE CONGESTION
 # A trial global route of the placed top; the stage databases stay as they are.
