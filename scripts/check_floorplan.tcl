@@ -126,11 +126,6 @@ proc rects_overlap {a b} {
   return [expr {$x1 - $x0 > 0.0005 && $y1 - $y0 > 0.0005}]
 }
 
-proc rect_bloat {rect margin} {
-  lassign $rect x0 y0 x1 y1
-  return [list [expr {$x0 - $margin}] [expr {$y0 - $margin}] [expr {$x1 + $margin}] [expr {$y1 + $margin}]]
-}
-
 # Share of a target rectangle that a set of rectangles covers, overlaps counted once
 proc covered_share {target rects} {
   set xs [list [lindex $target 0] [lindex $target 2]]
@@ -515,18 +510,6 @@ proc check_partition {} {
   }
 }
 
-# Wires are judged by sign-off's routing check on the final layout; a placed design should have none.
-proc note_wires {} {
-  global block
-  set wired 0
-  foreach net [$block getNets] {
-    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-      incr wired
-    }
-  }
-  puts [format "NOTE  %-26s %s" "signal wires" "$wired nets carry wires; their layers are not judged here"]
-}
-
 # TOP
 proc check_top {} {
   global block die die_width die_height die_x0 die_y0 die_x1 die_y1 srams partitions std_cells other_macros tech
@@ -755,7 +738,10 @@ proc check_keepouts {settings} {
       report_item 0 halo "the flow sets no halo around the SRAMs"
       return
     }
-    set zones [lmap sram $srams {rect_bloat [inst_rect $sram] $halo}]
+    set zones [lmap sram $srams {
+      lassign [inst_rect $sram] x0 y0 x1 y1
+      list [expr {$x0 - $halo}] [expr {$y0 - $halo}] [expr {$x1 + $halo}] [expr {$y1 + $halo}]
+    }]
     set intruders {}
     set unplaced 0
     foreach inst $std_cells {
@@ -831,28 +817,9 @@ proc scan_mux_register {inst pin} {
   return [$block findInst $register_name]
 }
 
-# Scan flops and registers with a scan multiplexer
-proc is_chain_register {inst} {
-  global block
-  if {[is_scan_flop [$inst getMaster]]} {
-    return 1
-  }
-  return [expr {[string match DFFASRHQN* [[$inst getMaster] getName]] && \
-    [$block findInst "scan_mux_[$inst getName]"] ne "NULL"}]
-}
-
 proc signal_input {inst} {
   foreach iterm [$inst getITerms] {
     if {[$iterm isInputSignal]} {
-      return $iterm
-    }
-  }
-  return NULL
-}
-
-proc signal_output {inst} {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal]} {
       return $iterm
     }
   }
@@ -891,9 +858,11 @@ proc scan_sinks {net} {
       } elseif {[$master isBlock] && [string match scan_in* $pin]} {
         lappend found [list macro $inst $pin]
       } elseif {[is_buffer $master]} {
-        set output [signal_output $inst]
-        if {$output ne "NULL"} {
-          lappend queue [$output getNet]
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal]} {
+            lappend queue [$output getNet]
+            break
+          }
         }
       }
     }
@@ -1000,9 +969,12 @@ set partition_scan_bits [dict create u_part_sw 0 u_part_se 8 u_part_nw 16 u_part
 proc check_scan {level scan_stage} {
   global block partition_scan_bits
 
+  # Scan flops and registers with a scan multiplexer
   set scan_flops {}
   foreach inst [$block getInsts] {
-    if {[is_chain_register $inst]} {
+    set master [$inst getMaster]
+    if {[is_scan_flop $master] || ([string match DFFASRHQN* [$master getName]] && \
+        [$block findInst "scan_mux_[$inst getName]"] ne "NULL")} {
       lappend scan_flops $inst
     }
   }
@@ -1201,7 +1173,16 @@ if {$level eq "rach_part"} {
   check_top
   set layer_limit M7
 }
-note_wires
+
+# Wires are judged by sign-off's routing check on the final layout; a placed design should have none.
+set wired 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+    incr wired
+  }
+}
+puts [format "NOTE  %-26s %s" "signal wires" "$wired nets carry wires; their layers are not judged here"]
+
 if {$settings ne ""} {
   run_item "routing layers" {
     check_routing_settings $settings $layer_limit

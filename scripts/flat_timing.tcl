@@ -181,16 +181,6 @@ report_item 1 inputs "[llength [get_cells -hierarchical *]] instances, [llength 
 # PARASITICS
 # A driver without parasitics counts only where its net has a load and carries a signal, so unloaded nets and the
 # outputs of tie cells are left out.
-proc leaf_loads {pin} {
-  set count 0
-  foreach other [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin]] {
-    if {[get_property $other direction] eq "input" && ![get_property $other is_hierarchical]} {
-      incr count
-    }
-  }
-  return $count
-}
-
 run_item parasitics {
   if {$top_spef eq "none" || $part_spef eq "none"} {
     report_item 0 parasitics "none read for [expr {$top_spef eq "none" ? "the top" : "the partitions"}]; wires count as ideal"
@@ -221,7 +211,15 @@ run_item parasitics {
       if {[llength $pin] == 1} {
         if {[string match TIE* [get_property [$pin instance] ref_name]]} {
           incr constant
-        } elseif {[leaf_loads $pin] > 0} {
+          continue
+        }
+        set loads 0
+        foreach other [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin]] {
+          if {[get_property $other direction] eq "input" && ![get_property $other is_hierarchical]} {
+            incr loads
+          }
+        }
+        if {$loads > 0} {
           lappend loaded $name
         } else {
           incr unloaded
@@ -334,33 +332,28 @@ run_item "SRAM clock pins" {
 
 # SLACK BY PATH GROUP
 # The worst path of each group, read from the full report that is kept beside the summary.
-proc group_slacks {file_name} {
-  set channel [open $file_name]
-  set text [read $channel]
-  close $channel
-  set found [dict create]
-  set group ""
-  foreach line [split $text \n] {
-    if {[regexp {^Path Group:\s+(.+)$} $line -> name]} {
-      set group [string trim $name]
-    } elseif {[regexp {^\s*(-?[0-9.]+)\s+slack \((MET|VIOLATED)} $line -> slack]} {
-      if {$group eq ""} {
-        error "slack without a path group in $file_name"
-      }
-      if {![dict exists $found $group] || $slack < [dict get $found $group]} {
-        dict set found $group $slack
-      }
-      set group ""
-    }
-  }
-  return $found
-}
-
 foreach {label side} {setup max hold min} {
   run_item $label {
     set file_name $out_dir/$label.rpt
     report_checks -path_delay $side -group_path_count 1 -format full_clock_expanded -digits 2 > $file_name
-    set slacks [group_slacks $file_name]
+    set channel [open $file_name]
+    set text [read $channel]
+    close $channel
+    set slacks [dict create]
+    set group ""
+    foreach line [split $text \n] {
+      if {[regexp {^Path Group:\s+(.+)$} $line -> name]} {
+        set group [string trim $name]
+      } elseif {[regexp {^\s*(-?[0-9.]+)\s+slack \((MET|VIOLATED)} $line -> slack]} {
+        if {$group eq ""} {
+          error "slack without a path group in $file_name"
+        }
+        if {![dict exists $slacks $group] || $slack < [dict get $slacks $group]} {
+          dict set slacks $group $slack
+        }
+        set group ""
+      }
+    }
     if {![dict exists $slacks $main_clock]} {
       error "no $main_clock group in $file_name ([dict keys $slacks])"
     }
@@ -506,51 +499,46 @@ run_item "tap spread" {
 
 # Port registers are those that capture from a data input or launch to an output. Clocks, resets and scan
 # ports carry no budget here, and the budgets hold in the functional mode only.
-proc port_registers {clock} {
-  global register_of
-  set skipped {clk reg_clk rst_n reg_rst_n scan_en scan_mode}
-  set inputs [lmap port [all_inputs] {
-    set name [get_full_name $port]
-    expr {$name in $skipped || [string match scan_* $name] ? [continue] : $port}
-  }]
-  set outputs [lmap port [all_outputs] {
-    expr {[string match scan_* [get_full_name $port]] ? [continue] : $port}
-  }]
-  set pins [dict create]
-  set others {}
-  foreach end [find_timing_paths -from $inputs -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
-    if {[get_full_name [get_property $end endpoint_clock]] ne $clock} {
-      continue
-    }
-    set inst [get_full_name [[get_property $end endpoint] instance]]
-    if {[dict exists $register_of $inst]} {
-      dict set pins [dict get $register_of $inst] 1
-    } else {
-      lappend others $inst
-    }
-  }
-  foreach end [find_timing_paths -to $outputs -path_delay max -group_path_count 100000 -endpoint_path_count 16] {
-    if {[get_full_name [get_property $end startpoint_clock]] ne $clock} {
-      continue
-    }
-    set start [get_property $end startpoint]
-    set inst [get_full_name [$start instance]]
-    if {[dict exists $register_of $inst]} {
-      dict set pins [dict get $register_of $inst] 1
-    } else {
-      lappend others [get_full_name $start]
-    }
-  }
-  return [list [dict keys $pins] $others]
-}
-
 if {$mode eq "func"} {
   run_item "port registers" {
     set table [latency_table $main_clock]
     if {$clock_mean eq ""} {
       error "no mean arrival of $main_clock"
     }
-    lassign [port_registers $main_clock] pins others
+    set skipped {clk reg_clk rst_n reg_rst_n scan_en scan_mode}
+    set inputs [lmap port [all_inputs] {
+      set name [get_full_name $port]
+      expr {$name in $skipped || [string match scan_* $name] ? [continue] : $port}
+    }]
+    set outputs [lmap port [all_outputs] {
+      expr {[string match scan_* [get_full_name $port]] ? [continue] : $port}
+    }]
+    set port_pins [dict create]
+    set others {}
+    foreach end [find_timing_paths -from $inputs -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
+      if {[get_full_name [get_property $end endpoint_clock]] ne $main_clock} {
+        continue
+      }
+      set inst [get_full_name [[get_property $end endpoint] instance]]
+      if {[dict exists $register_of $inst]} {
+        dict set port_pins [dict get $register_of $inst] 1
+      } else {
+        lappend others $inst
+      }
+    }
+    foreach end [find_timing_paths -to $outputs -path_delay max -group_path_count 100000 -endpoint_path_count 16] {
+      if {[get_full_name [get_property $end startpoint_clock]] ne $main_clock} {
+        continue
+      }
+      set start [get_property $end startpoint]
+      set inst [get_full_name [$start instance]]
+      if {[dict exists $register_of $inst]} {
+        dict set port_pins [dict get $register_of $inst] 1
+      } else {
+        lappend others [get_full_name $start]
+      }
+    }
+    set pins [dict keys $port_pins]
     if {[llength $others] > 0} {
       error "port paths end or start at [llength $others] pins that are no register clock pins ([lindex $others 0])"
     }

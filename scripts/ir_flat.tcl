@@ -304,10 +304,6 @@ proc percent {volts} {
   return [expr {100.0 * $volts / $supply}]
 }
 
-proc place_of {name entry} {
-  return [format "%s (%.2f, %.2f)" $name [lindex $entry 1] [lindex $entry 2]]
-}
-
 # DROP BY RAIL
 # First the assembled block fed at the bumps. Then the same grid fed on every M5 strap of the partitions:
 # a partition connects to the top only through those straps, so its cells' drops in that solution are
@@ -394,9 +390,9 @@ foreach net_name $nets {
 
   foreach {item worst limit} [list "$net_name block" $block_worst $block_limit "$net_name top share" $top_worst $top_limit \
       "$net_name partition share" $part_worst $part_limit] {
-    set drop [lindex $worst 0]
-    report_item [expr {[percent $drop] <= $limit}] $item [format "%.2f%% (%.2f mV) at %s; at most %g%%" \
-      [percent $drop] [expr {$drop * 1e3}] [place_of [lindex $worst 1] [lindex $worst 2]] $limit]
+    lassign $worst drop name entry
+    report_item [expr {[percent $drop] <= $limit}] $item [format "%.2f%% (%.2f mV) at %s (%.2f, %.2f); at most %g%%" \
+      [percent $drop] [expr {$drop * 1e3}] $name [lindex $entry 1] [lindex $entry 2] $limit]
   }
 }
 

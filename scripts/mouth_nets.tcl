@@ -90,49 +90,9 @@ foreach region $regions {
     [expr {$y2 / double($dbu)}] [expr {($x2 - $x1) / double($dbu)}]]
 }
 
-proc in_region {box} {
-  global regions
-  foreach region $regions {
-    lassign $region x1 y1 x2 y2
-    if {[$box xMax] >= $x1 && [$box xMin] <= $x2 && [$box yMax] >= $y1 && [$box yMin] <= $y2} {
-      return 1
-    }
-  }
-  return 0
-}
-
-# Routed length is the sum of the path segments. The Tcl binding of dbWire getLength hands back a
-# pointer, not a number, so the wire is decoded here. Vias and patches add no length.
-set decoder [odb::dbWireDecoder]
-proc wire_length {wire} {
-  global decoder
-  $decoder begin $wire
-  set length 0
-  set previous ""
-  while {1} {
-    set opcode [$decoder next]
-    if {$opcode == $odb::dbWireDecoder_END_DECODE} {
-      break
-    }
-    if {$opcode in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_SHORT $odb::dbWireDecoder_VWIRE]} {
-      set previous ""
-    } elseif {$opcode == $odb::dbWireDecoder_JUNCTION} {
-      set previous [$decoder getPoint]
-    } elseif {$opcode in [list $odb::dbWireDecoder_POINT $odb::dbWireDecoder_POINT_EXT]} {
-      set point [$decoder getPoint]
-      if {$previous ne ""} {
-        lassign $previous x0 y0
-        lassign $point x1 y1
-        incr length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
-      }
-      set previous $point
-    }
-  }
-  return $length
-}
-
 # NETS AT THE MOUTHS
 # A pin counts when its shape touches a region, so the SRAM pins on the channel edge count too.
+set decoder [odb::dbWireDecoder]
 set measured {}
 set unrouted {}
 set single 0
@@ -145,8 +105,15 @@ foreach net [$block getNets] {
   foreach iterm [$net getITerms] {
     set box [$iterm getBBox]
     lappend boxes $box
-    if {!$inside && [in_region $box]} {
-      set inside 1
+    if {$inside} {
+      continue
+    }
+    foreach region $regions {
+      lassign $region x1 y1 x2 y2
+      if {[$box xMax] >= $x1 && [$box xMin] <= $x2 && [$box yMax] >= $y1 && [$box yMin] <= $y2} {
+        set inside 1
+        break
+      }
     }
   }
   if {!$inside} {
@@ -171,7 +138,32 @@ foreach net [$block getNets] {
     lappend unrouted [$net getName]
     continue
   }
-  set routed [expr {[wire_length $wire] / double($dbu)}]
+
+  # Routed length is the sum of the path segments. The Tcl binding of dbWire getLength hands back a
+  # pointer, not a number, so the wire is decoded here. Vias and patches add no length.
+  $decoder begin $wire
+  set length 0
+  set previous ""
+  while {1} {
+    set opcode [$decoder next]
+    if {$opcode == $odb::dbWireDecoder_END_DECODE} {
+      break
+    }
+    if {$opcode in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_SHORT $odb::dbWireDecoder_VWIRE]} {
+      set previous ""
+    } elseif {$opcode == $odb::dbWireDecoder_JUNCTION} {
+      set previous [$decoder getPoint]
+    } elseif {$opcode in [list $odb::dbWireDecoder_POINT $odb::dbWireDecoder_POINT_EXT]} {
+      set point [$decoder getPoint]
+      if {$previous ne ""} {
+        lassign $previous x0 y0
+        lassign $point x1 y1
+        incr length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+      }
+      set previous $point
+    }
+  }
+  set routed [expr {$length / double($dbu)}]
   lappend measured [list [$net getName] $routed $hpwl [expr {$routed - $hpwl}]]
 }
 

@@ -74,21 +74,6 @@ proc concat_bits {net} {
   return [lmap bit [split $inner ,] {string trim $bit}]
 }
 
-# Net of bit INDEX of a bus pin, whether written bit by bit or as one concatenation
-proc bus_pin_net {pin_map pin index width} {
-  if {[dict exists $pin_map "$pin\[$index\]"]} {
-    return [dict get $pin_map "$pin\[$index\]"]
-  }
-  if {![dict exists $pin_map $pin]} {
-    return ""
-  }
-  set bits [concat_bits [dict get $pin_map $pin]]
-  if {[llength $bits] != $width} {
-    return ""
-  }
-  return [lindex $bits [expr {$width - 1 - $index}]]
-}
-
 # CHAIN TRACING
 proc trace_chain {design chain part_table} {
   lassign $design cells pins drivers aliases
@@ -149,8 +134,17 @@ proc trace_chain {design chain part_table} {
         set net [dict get $pin_map A2]
       }
       rach_part {
+        # The writer puts a partition's scan outputs into one concatenation, where the net's bit gives the
+        # chain.
         if {![regexp {^scan_out\[(\d+)\]$} $pin -> part_chain]} {
-          set part_chain [part_output_bit $pin_map $net]
+          set part_chain ""
+          if {[dict exists $pin_map scan_out]} {
+            set bits [concat_bits [dict get $pin_map scan_out]]
+            set position [lsearch -exact $bits $net]
+            if {$position >= 0} {
+              set part_chain [expr {[llength $bits] - 1 - $position}]
+            }
+          }
         }
         if {$part_chain eq "" || ![dict exists $part_table $part_chain]} {
           fail "chain $chain: $cell pin $pin is no partition scan output"
@@ -159,8 +153,18 @@ proc trace_chain {design chain part_table} {
         incr length $part_length
         set inversion [expr {$inversion ^ $part_inversion}]
         lappend flops "$cell/$part_chain"
+
+        # The partition's scan input of that chain, written bit by bit or as one concatenation
         set width [dict size $part_table]
-        set net [bus_pin_net $pin_map scan_in $part_chain $width]
+        set net ""
+        if {[dict exists $pin_map "scan_in\[$part_chain\]"]} {
+          set net [dict get $pin_map "scan_in\[$part_chain\]"]
+        } elseif {[dict exists $pin_map scan_in]} {
+          set bits [concat_bits [dict get $pin_map scan_in]]
+          if {[llength $bits] == $width} {
+            set net [lindex $bits [expr {$width - 1 - $part_chain}]]
+          }
+        }
         if {$net eq ""} {
           fail "chain $chain: $cell has no scan_in\[$part_chain\]"
         }
@@ -171,19 +175,6 @@ proc trace_chain {design chain part_table} {
     }
   }
   return [list $length $inversion [lreverse $flops]]
-}
-
-# The writer puts a partition's scan outputs into one concatenation; the bit of NET in it gives the chain.
-proc part_output_bit {pin_map net} {
-  if {![dict exists $pin_map scan_out]} {
-    return ""
-  }
-  set bits [concat_bits [dict get $pin_map scan_out]]
-  set position [lsearch -exact $bits $net]
-  if {$position < 0} {
-    return ""
-  }
-  return [expr {[llength $bits] - 1 - $position}]
 }
 
 proc chain_count {file_name top} {
