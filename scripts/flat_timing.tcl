@@ -383,7 +383,6 @@ foreach {head tail} $neighbour_pairs {
         set slack [get_property $end slack]
         if {$worst eq "" || $slack < $worst} {
           set worst $slack
-          set worst_end $end
         }
         set start [get_full_name [get_property $end startpoint]]
         if {![string match $head/* $start]} {
