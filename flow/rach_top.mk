@@ -2,8 +2,6 @@
 # The partition is a black box in the top's synthesis, which reads no view of it. Its layout views are
 # written from the partition's placed database, one corner a session, and the top's floorplan places
 # them as hardened macros. Once the partition is routed, its own final views and GDS take their place.
-TOP := $(BUILD)/rach_top
-TOP_SDC ?= constraints/rach_top_func.sdc
 TOP_ABSTRACT := $(TOP)/abstract
 TOP_SCRIPTS := flow/rach_top/setup.tcl
 PART_VIEW_STAGE ?= 3_place
