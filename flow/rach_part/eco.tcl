@@ -111,10 +111,7 @@ detailed_route -output_drc $build_dir/reports/eco_drc.rpt
 # east channel in part-route-7). The nets that a marker names lose their wires and the router goes on
 # from the rest, up to three more times.
 proc marker_nets {report} {
-  set stream [open $report]
-  set text [read $stream]
-  close $stream
-  set names [lsort -unique [regexp -all -inline {net:\S+} $text]]
+  set names [lsort -unique [regexp -all -inline {net:\S+} [read_text $report]]]
   return [lmap name $names {string range $name 4 end}]
 }
 for {set round 1} {$round <= 3} {incr round} {
