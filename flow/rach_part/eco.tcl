@@ -13,8 +13,9 @@ report_stage eco_before
 
 # REPAIR
 # Ports get buffers, slew drivers go to SLVT and then to a larger size or a buffer, and setup is mended by
-# threshold swaps alone. A full setup repair on the routed block had rerouted a fifth of the nets. Every
-# cell that stands now is locked, so legalizing moves only the new and resized ones.
+# threshold swaps alone, because a full setup repair on the routed block moves so many cells that a large
+# share of the nets must be routed again. Every cell that stands now is locked, so legalizing moves only
+# the new and resized ones.
 set before [layout_snapshot]
 remove_fillers
 global_route -start_incremental
@@ -47,8 +48,8 @@ puts "eco: $port_buffers port buffers"
 # The drivers of nets over the slew limit go to SLVT first, which keeps every footprint and wire. Nets
 # within a tenth of the limit then get a larger driver or a buffer, and the reroute below closes their new
 # routes at the channel mouths now that the channels are wider. The functional constraints hold scan_en
-# low, so the timer leaves its buffer tree out of that repair, though sign-off checks it: an INVx1 of the
-# tree drove eleven loads at 339 ps (part-route-7). The repair runs with scan_en free.
+# low, and the timer then leaves its buffer tree out of that repair, though sign-off checks its slew. The
+# repair runs with scan_en free.
 proc swap_slew_drivers {} {
   set swapped 0
   set text [command_text report_check_types -max_slew -violators]
@@ -107,9 +108,8 @@ foreach net $touched {
 global_route -end_incremental
 detailed_route -output_drc $build_dir/reports/eco_drc.rpt
 
-# The incremental route can stop with a few markers at the channel mouths (one short on M3 beside the
-# east channel in part-route-7). The nets that a marker names lose their wires and the router goes on
-# from the rest, up to three more times.
+# The incremental route can stop with a few markers at the channel mouths. The nets that a marker names
+# lose their wires and the router goes on from the rest, up to three more times.
 proc marker_nets {report} {
   set names [lsort -unique [regexp -all -inline {net:\S+} [read_text $report]]]
   return [lmap name $names {string range $name 4 end}]

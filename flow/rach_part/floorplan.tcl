@@ -26,9 +26,9 @@ source $platform_dir/openRoad/make_tracks.tcl
 # fill 8.8 um from each pin edge, and the 4 um between them carry the channel's wires north. Only R0 and MY are
 # used, because they keep the M4 pins on their tracks.
 #
-# The row stands 4.32 um above the core's south edge. With the row on the edge, the router took the
-# 2.16 um die margin below it as the only way from the channels east past the last SRAM and overfilled
-# it (216% at global route). The corridor gives that way 16 rows of M2 and M4 tracks, and no cells.
+# The row stands 4.32 um above the core's south edge, so the wires from the channels east past the last
+# SRAM have a corridor of 16 rows of M2 and M4 tracks, and no cells, below it. With the row on the edge
+# they would have only the 2.16 um die margin, which they overfill.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set srams {}

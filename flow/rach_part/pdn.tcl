@@ -10,8 +10,8 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # CORE GRID
 # Rails on M1 and M2 and vertical straps on M5, which also carry the supply pins. The core has no M4
-# straps: M4 runs east like the rails, and a strap there blocked the via stacks of the rails beside it,
-# which were then cut off from the grid. On M4 the grid is the SRAMs' own supply bars.
+# straps: M4 runs east like the rails, and a strap there would block the via stacks of the rails beside
+# it and cut them off from the grid. On M4 the grid is the SRAMs' own supply bars.
 define_pdn_grid -name core -voltage_domains CORE -pins M5
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins

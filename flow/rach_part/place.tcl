@@ -11,8 +11,8 @@ set_global_routing_layer_adjustment $min_layer-$max_layer 0.25
 # These cells are packed into the top of the escape channel beside their SRAM, in the order of their pins,
 # and are held there through global placement, so that the placer pulls the staging and the writer toward
 # the channel mouths. The SRAM side of each register has over 350 ps to spare, so the pin nets can run the
-# length of the channel. Registers level with their pins put the read words at the foot of the channel,
-# and their nets overfilled the corridor under the row on the way east.
+# length of the channel. Registers level with their pins would put the read words at the foot of the
+# channel, and their nets would overfill the corridor under the row on the way east.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
@@ -91,16 +91,16 @@ foreach sram [$block getInsts] {
 puts "place: [llength $memory_cells] memory register cells at the channel mouths"
 
 # GLOBAL PLACEMENT
-# The placer's own resizing is off: in its timing-driven passes it moved most SLVT and LVT cells to RVT
-# and left the design 458 ps short, where repairs after placement close it. A density of 0.80 keeps the
-# engines close to the sign and tap registers that all of them read; at 0.70 the repair stopped 95 ps short.
+# The placer's own resizing is off, because its timing-driven passes move most SLVT and LVT cells to RVT
+# and leave setup far short, where the repairs after placement close it. A density of 0.80 keeps the
+# engines close to the sign and tap registers that all of them read, and a lower one leaves the repair
+# short of setup.
 #
 # Every SRAM net leaves its channel northward and turns east along the band just above the SRAM row. At
-# full density there the horizontal layers overflowed at the mouths (up to 26 wires on 21 tracks at global
-# route), and the detailed router detoured about 300 nets by over 50 um: a net of 29 um came out 115 um
-# long, and 56 pins broke the slew limit. Global placement keeps at most half of that band for cells. The
-# blockage is taken away after it, since the taps that stand in the band fail the legality check under a
-# blockage; the repairs after it add few cells.
+# full density there the horizontal layers overflow at the mouths, and the detailed router detours the
+# nets so far that pins break the slew limit. Global placement keeps at most half of that band for cells.
+# The blockage is taken away after it, since the taps that stand in the band fail the legality check
+# under a blockage, and the repairs after it add few cells.
 set sram_boxes {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq $macro_master} {

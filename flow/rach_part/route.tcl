@@ -8,8 +8,8 @@ set_routing_layers -signal $min_layer-$max_layer -clock M4-$max_layer
 
 # GLOBAL ROUTE
 # M4 is the only horizontal layer free of rails and cell pins, and every net out of the SRAM channels
-# turns onto it at the mouths, so it keeps the smallest reserve. At 0.25 on every layer the route
-# stopped on overflow at the mouths and under the row. What overflow is left is against the reserve
+# turns onto it at the mouths, so it keeps the smallest reserve. With M2's reserve on every layer the
+# route stops on overflow at the mouths and under the row. What overflow is left is against the reserve
 # alone (every such gcell edge still has free tracks) and is left to the detailed router.
 set_global_routing_layer_adjustment M2 0.25
 set_global_routing_layer_adjustment M3 0.2
@@ -18,9 +18,9 @@ set_global_routing_layer_adjustment M5 0.2
 global_route -allow_congestion -congestion_report_file $build_dir/reports/route_congestion.rpt
 
 # REPAIR ON GLOBAL ROUTES
-# Slew is repaired with a fifth of each limit in hand, and again after the hold buffers: the reroute
-# after the repair detours nets at the crowded channel mouths, and without the margin 44 pins came out
-# of it over the limit (37 after detailed routing, 43 at sign-off).
+# Slew is repaired with a fifth of each limit in hand, and again after the hold buffers, because the
+# reroute after the repair detours nets at the crowded channel mouths and without the margin leaves
+# pins over the limit.
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design -slew_margin $route_slew_margin

@@ -19,15 +19,14 @@ set core_west [expr {double([[$block getCoreArea] xMin]) / $dbu}]
 # CORE GRID
 # Rails on M1 and M2, M5 and M6 straps every 2.7 and 5.4 um, M7 straps every 21.6 um, and the main grid
 # on M8 and M9, whose M9 straps are the supply pins. The CFAR's dense clusters set the M5 and M6 pitches,
-# half those of a first grid that dropped 3.4% there by a static estimate. The M7 straps are set so that
+# since at twice these pitches their drop is beyond the top's 2%. The M7 straps are set so that
 # two fall into the spine, 10.8 um either side of its centre line, which stays free for the clock trunk.
 # They take 8% of the spine's M7 tracks, which its north streams and chains leave spare.
 # M8 and M9 are thin (0.4 ohm a square) and the bumps feed them at single points, so they carry straps of
-# 2 um, the widest that the kit's rules allow, every 6.4 um on M8 and 7.2 um on M9. With 1.6 um straps
-# every 21.6 um the top's first full sign-off read 5.7% of drop at the arm's SRAMs, and with M8 every 7.2 um
-# the flat IR check read 2.45% on VSS at the west partitions' SRAMs, beyond the top's 2%. The M9 offset
-# keeps a VSS and a VDD strap centred at 11.88 and 15.08 um plus multiples of 21.6 um, where the bump
-# points lie.
+# 2 um, the widest that the kit's rules allow, every 6.4 um on M8 and 7.2 um on M9. Narrower or sparser
+# straps put the drop at the SRAMs of the arm and of the west partitions beyond the top's 2%. The M9
+# offset keeps a VSS and a VDD strap centred at 11.88 and 15.08 um plus multiples of 21.6 um, where the
+# bump points lie.
 set spine_center [expr {($spine_west + $spine_east) / 2.0}]
 set m7_pitch 21.6
 set m7_set 1.632
@@ -51,9 +50,9 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # PARTITION GRID
 # The partitions bring their supply out on M5 straps. Over them M6 and M7 take the pitches of the SRAM grid
-# rather than the core's, because each partition's 95 mW comes up through these two layers: with the core's
-# M7 every 21.6 um, 17 mA of VSS under the west SRAM rows went from M7 to M6 through 72 cuts, and the flat IR
-# check read the top's share at 2.45%. The top's own wires over a partition are few (7 mm on M7).
+# rather than the core's, because each partition's 95 mW comes up through these two layers. With the
+# core's M7 pitch the current under the west SRAM rows has too few cuts from M7 to M6, and the top's share
+# of the drop goes beyond its 2%. The top's own wires over a partition are few.
 define_pdn_grid -name partition -macro -cells $partition_master
 add_pdn_stripe -grid partition -layer M6 -width 0.288 -spacing 0.096 -pitch 2.7 -offset 1.35
 add_pdn_stripe -grid partition -layer M7 -width 0.544 -spacing 0.544 -pitch 4.32 -offset 1.08

@@ -81,8 +81,7 @@ proc read_top_timing_setup {sdc} {
 # TEST PORTS
 # The functional constraints hold scan_en and scan_mode low, and the timer then leaves their nets out of the
 # repair of slew and load, though sign-off still checks them. That repair runs with both free, so the
-# scan enable's buffer tree and the reset multiplexers' select (an INVx1 over 150 um to seven loads, 376 ps
-# at sign-off) meet the slew limit.
+# scan enable's buffer tree and the reset multiplexers' select meet the slew limit.
 proc repair_design_with_test_ports {} {
   unset_case_analysis [get_ports {scan_en scan_mode}]
   repair_design
