@@ -162,7 +162,7 @@ or the layout run that covers the case. Pass or fail of each run is recorded wit
      - Run part-route-7 (30 nets detoured by over 50 um at the mouths against 101, no slew miss) and the partition
        run of signoff-3.
    * - G
-     - The sign-off command's IR check puts a hardened partition's whole power on its pin nodes at its centre line.
+     - The sign-off command's IR check puts a hardened partition's whole power on its pin nodes at its center line.
        The top read 8.4% there, and no check measured the top grid's share of carrying the partitions' current.
      - serious
      - The flat IR check draws each partition's current over its own grid from its own run's cell powers. It read

@@ -36,7 +36,7 @@ Pinfish-RACH specification, sections Floorplan and RTL freeze).
    * - block area without the notch
      - 175,738 um2
    * - spine
-     - x = 177.336 to 217.512 um, centre 197.424 um
+     - x = 177.336 to 217.512 um, center 197.424 um
    * - partition rows (south edges)
      - y = 10.80 and 185.76 um
    * - body channels, south to north
@@ -56,7 +56,7 @@ Pins
 
 Every signal pin sits on the south edge at the spine or on the west edge of the arm, as in the port list of the
 Pinfish-RACH interface specification (section Ports). The south pins stand on M5 and M7 within 39 um either side of
-the spine's centre, where the streams enter their partitions. The west pins stand on M4, each group packed from the
+the spine's center, where the streams enter their partitions. The west pins stand on M4, each group packed from the
 south end of its window at four M4 tracks.
 
 .. list-table::
@@ -91,8 +91,8 @@ south end of its window at four M4 tracks.
      - 0.192 um
      - y = 473.4 to 488.8
 
-Antennas 0 and 2 stand west of the spine's centre and antennas 1 and 3 east of it, so each stream reaches its side
-of the spine without crossing the others. ``clk`` stands on M7 at the spine's centre (x = 197.456 um) and ``rst_n``
+Antennas 0 and 2 stand west of the spine's center and antennas 1 and 3 east of it, so each stream reaches its side
+of the spine without crossing the others. ``clk`` stands on M7 at the spine's center (x = 197.456 um) and ``rst_n``
 on M5 just east of it (x = 197.916 um). ``reg_clk`` and ``reg_rst_n`` open the register group at its south end
 (y = 473.436 and 473.628 um).
 
@@ -100,7 +100,7 @@ Power
 -----
 
 The block's supply pins are its M9 straps, one VDD and one VSS strap in every 7.2 um. They run north to south over
-the body, and over the arm west of the notch up to the north edge. The straps centred east of x = 214.5 um end
+the body, and over the arm west of the notch up to the north edge. The straps centered east of x = 214.5 um end
 1 um below the notch. M8 carries straps of the same width east to west beneath them. The SoC lands its grid on the
 M9 straps only, since M1 to M9 are closed elsewhere in the LEF.
 
@@ -116,12 +116,12 @@ M9 straps only, since M1 to M9 are closed elsewhere in the LEF.
      - north to south
      - 2 um
      - 7.2 um
-     - VSS centred at x = 4.68 + 7.2k um, VDD at x = 7.88 + 7.2k um
+     - VSS centered at x = 4.68 + 7.2k um, VDD at x = 7.88 + 7.2k um
    * - M8
      - east to west
      - 2 um
      - 6.4 um
-     - VSS centred at y = 2.52 + 6.4k um, VDD at y = 5.72 + 6.4k um
+     - VSS centered at y = 2.52 + 6.4k um, VDD at y = 5.72 + 6.4k um
    * - M7 over each partition
      - north to south
      - 0.544 um
@@ -191,7 +191,7 @@ block's drop between the two levels.
      - signoff-3, partition
 
 The sign-off command's own IR check of the top reads higher, because it puts each partition's power on a few nodes
-at its centre. That is a limit of the check (see Open items).
+at its center. That is a limit of the check (see Open items).
 
 Clocks
 ------
@@ -519,7 +519,7 @@ The block is not signed off, because the top's IR check in the sign-off command 
 both levels passes in signoff-3, and so does the flat IR check.
 
 * The top's static IR drop as the sign-off command judges it reads 2.80% VDD and 3.68% VSS against the top's 2%
-  (signoff-3). The command puts each partition's whole power on the partition's pin nodes along its centre line,
+  (signoff-3). The command puts each partition's whole power on the partition's pin nodes along its center line,
   while a partition draws its current over its whole area through its M5 straps. The row is therefore recorded as a
   limit of the command, and the flat IR check stands in for it (see Power). That check solves in the layout tool,
   and OpenROAD's solver, which reads more, also passes on the same files (1.88% for the block and 1.72% for the

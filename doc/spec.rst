@@ -537,7 +537,7 @@ margins of 4.5 um at the west and east edges. The outline is 1.3 times as tall a
      - from the area above
    * - spine
      - 40 wide, x = 182.5 to 222.5
-     - centre at 202.5, the middle of the die
+     - center at 202.5, the middle of the die
    * - west and east margins
      - 4.5
      - 405 - 2 x 178 - 40, halved
@@ -574,7 +574,7 @@ Pins
 ~~~~
 
 The 526 south pins (four streams of 131 signals, ``clk`` and ``rst_n``) sit on M5 and M7 within 40 um either side of
-the spine's centre. Over those 80 um, M5 at every sixth track and M7 at every fourth offer 277 + 312 = 589 places.
+the spine's center. Over those 80 um, M5 at every sixth track and M7 at every fourth offer 277 + 312 = 589 places.
 The 351 pins of the descriptor, result, register and test ports sit on the arm's west edge (157.95 um), where M4 at
 every fourth track alone offers 822 places.
 
@@ -660,7 +660,7 @@ M7 are denser (2.7 and 4.32 um), with via stacks down to the partitions' M5 stra
 comes up through those two layers. Over each SRAM M5 and M7 are denser (2.16 and 4.32 um). The M8 and M9 straps are as
 wide as the kit allows, since M9 carries 0.4 ohm a square and each bump feeds it at a single point.
 
-The sign-off command's IR check puts a hardened partition's whole power on its pin nodes at its centre line, so
+The sign-off command's IR check puts a hardened partition's whole power on its pin nodes at its center line, so
 it cannot judge the split. The project's flat IR check (make ir-flat) copies each partition's cells and supply
 wiring into the top, gives every cell its own level's sign-off power, feeds the bump points, and solves each rail
 twice: once from the bumps, and once with every partition M5 strap held at the supply. The second solution is the

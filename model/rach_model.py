@@ -201,9 +201,9 @@ def quarter_offset(codes_of_sequence, lag):
     if lag == 0 or lag == LAGS - 1:
         return 0
     left = float_expand(codes_of_sequence[lag - 1])
-    centre = float_expand(codes_of_sequence[lag])
+    center = float_expand(codes_of_sequence[lag])
     right = float_expand(codes_of_sequence[lag + 1])
-    curvature = 2 * centre - left - right
+    curvature = 2 * center - left - right
     slope = right - left
     if 4 * abs(slope) < curvature:
         step = 0

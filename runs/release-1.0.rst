@@ -47,7 +47,7 @@ What failed or went unchecked
 -----------------------------
 
 - The top's IR group fails the release bars. The command puts each partition's whole power on the partition's
-  pin nodes at its centre and reads 2.80% (VDD) and 3.68% (VSS) there, against the top's 2%. The row stands in
+  pin nodes at its center and reads 2.80% (VDD) and 3.68% (VSS) there, against the top's 2%. The row stands in
   signoff/pending as a limit of the command ('tool:'), and the flat IR check, which draws each partition's
   current over its own grid, reads the top's share at 1.29% and 1.51% (1.20% and 1.72% in OpenROAD's solver). The
   block is therefore not signed off, and release 1.0 is a release with that one listed miss.

@@ -65,8 +65,8 @@ IR drop
 ~~~~~~~
 
 The check takes each partition's power from its own run (95.3 mW) and puts it on the partition's pin nodes near its
-centre line: the largest currents inside ``u_part_ne`` in ir/VDD.current.csv leave M5 nodes at y = 264.7 um, and the
-voltage file gives each partition one node at its centre. A partition draws that current over its whole area
+center line: the largest currents inside ``u_part_ne`` in ir/VDD.current.csv leave M5 nodes at y = 264.7 um, and the
+voltage file gives each partition one node at its center. A partition draws that current over its whole area
 through its 31 M5 pin straps on each net. With the partitions at 136 mA each in four points, the check reads 8.44%
 and 8.55% at those points and up to 3.06% (VDD) and 2.69% (VSS) at top cells beside them. The item is listed as a
 limit of the command ('tool:'). What stands in is the partition's own run (0.81%, its pins ideal) and the flow's

@@ -54,7 +54,7 @@ hold +10.1 ps at FF by the partitions' timing views, 461.6 mW for the block with
 outside the 16 rules that stock blocks also break.
 
 The IR group stays open as a limit of the command. It puts each partition's whole power on the partition's pin
-nodes at its centre, and both worst nodes lie at the exact centre of a partition (x = 89.0 um is half the
+nodes at its center, and both worst nodes lie at the exact center of a partition (x = 89.0 um is half the
 partition's width from its west edge at 4.32 um, and y = 93.42 um is the south row's middle). The project's flat
 IR check stands in for it below. A run of the IR group alone on this layout during the work had read 1.19%, but
 it had found no partition run of the same layout and so counted no partition power. That figure is void.

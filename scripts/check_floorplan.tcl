@@ -632,7 +632,7 @@ proc check_top {} {
         lappend figures "s$side not below n$side"
       }
     }
-    report_item $ok "partition placement" "[join $figures {, }]; spine centre [fmt $spine_x] (west R0, east MY)"
+    report_item $ok "partition placement" "[join $figures {, }]; spine center [fmt $spine_x] (west R0, east MY)"
   }
   run_item "partition channels" {
     if {[dict size $named] != 4} {
@@ -682,9 +682,9 @@ proc check_top {} {
       }
       if {[regexp {^(ant[0-3]_|clk$|rst_n$)} $name]} {
         foreach rect $boxes {
-          set centre [expr {([lindex $rect 0] + [lindex $rect 2]) / 2.0}]
-          if {[die_side $rect] ne "south" || abs($centre - $spine_x) > 40.0} {
-            lappend wrong "$name [die_side $rect] x [fmt $centre]"
+          set center [expr {([lindex $rect 0] + [lindex $rect 2]) / 2.0}]
+          if {[die_side $rect] ne "south" || abs($center - $spine_x) > 40.0} {
+            lappend wrong "$name [die_side $rect] x [fmt $center]"
           }
         }
       } elseif {[regexp {^(desc_|res_|reg_|scan_)} $name]} {

@@ -127,7 +127,7 @@ foreach net [$block getNets] {
     continue
   }
 
-  # Half-perimeter of the pin centres
+  # Half-perimeter of the pin centers
   set xs [lmap box $boxes {expr {([$box xMin] + [$box xMax]) / 2.0}}]
   set ys [lmap box $boxes {expr {([$box yMin] + [$box yMax]) / 2.0}}]
   set hpwl [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \

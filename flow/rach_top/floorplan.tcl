@@ -74,7 +74,7 @@ dict for {name spot} $partitions {
 }
 
 # ARM SRAMS
-# The energy store's four SRAMs stand in one row at the north edge of the arm, centred between the west
+# The energy store's four SRAMs stand in one row at the north edge of the arm, centered between the west
 # edge and the spine. Each bank is a mirrored pair whose pin edges face a 20 um escape channel that opens
 # south toward the CFAR logic.
 set srams [insts_of_master $macro_master]
@@ -166,10 +166,10 @@ foreach box $channels {
 }
 
 # PINS
-# Streams, clock and reset enter the south edge within 40 um of the spine's centre. The heads' antennas
-# (0 and 2) stand west of the centre and the tails' (1 and 3) east of it. The south pair's streams are on
+# Streams, clock and reset enter the south edge within 40 um of the spine's center. The heads' antennas
+# (0 and 2) stand west of the center and the tails' (1 and 3) east of it. The south pair's streams are on
 # M5 and the north pair's, which run the length of the spine, on M7 above them. Clock and reset stand at
-# the centre, where the clock trunk starts.
+# the center, where the clock trunk starts.
 proc stream_pins {antenna} {
   return [list {*}[bus_bits ant${antenna}_tdata 128] ant${antenna}_tvalid ant${antenna}_tlast ant${antenna}_tready]
 }

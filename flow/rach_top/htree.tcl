@@ -68,7 +68,7 @@ foreach pair {{0 1} {2 3}} {
 }
 
 # GEOMETRY
-# The trunk runs up the spine's centre line on M7 from the clock pin to the split. The pairs stand in R0
+# The trunk runs up the spine's center line on M7 from the clock pin to the split. The pairs stand in R0
 # and MY, so their clock pins are not mirrored about the channel between the pairs. The split therefore
 # lies midway between the two pin heights, below the channel, and both arms of the H have one length.
 set spine_center [expr {([lindex $partition_pins 0 1] + [lindex $partition_pins 1 1]) / 2}]

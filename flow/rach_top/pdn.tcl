@@ -20,12 +20,12 @@ set core_west [expr {double([[$block getCoreArea] xMin]) / $dbu}]
 # Rails on M1 and M2, M5 and M6 straps every 2.7 and 5.4 um, M7 straps every 21.6 um, and the main grid
 # on M8 and M9, whose M9 straps are the supply pins. The CFAR's dense clusters set the M5 and M6 pitches,
 # since at twice these pitches their drop is beyond the top's 2%. The M7 straps are set so that
-# two fall into the spine, 10.8 um either side of its centre line, which stays free for the clock trunk.
+# two fall into the spine, 10.8 um either side of its center line, which stays free for the clock trunk.
 # They take 8% of the spine's M7 tracks, which its north streams and chains leave spare.
 # M8 and M9 are thin (0.4 ohm a square) and the bumps feed them at single points, so they carry straps of
 # 2 um, the widest that the kit's rules allow, every 6.4 um on M8 and 7.2 um on M9. Narrower or sparser
 # straps put the drop at the SRAMs of the arm and of the west partitions beyond the top's 2%. The M9
-# offset keeps a VSS and a VDD strap centred at 11.88 and 15.08 um plus multiples of 21.6 um, where the
+# offset keeps a VSS and a VDD strap centered at 11.88 and 15.08 um plus multiples of 21.6 um, where the
 # bump points lie.
 set spine_center [expr {($spine_west + $spine_east) / 2.0}]
 set m7_pitch 21.6

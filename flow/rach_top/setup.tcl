@@ -128,7 +128,7 @@ proc floorplan_regions {} {
                spine [lmap value $spine {expr {double($value) / $dbu}}]]
 }
 
-# Standard cells count where their centre lies, taps and end caps aside. Utilization is cell area over
+# Standard cells count where their center lies, taps and end caps aside. Utilization is cell area over
 # row area.
 proc report_region_use {file_name} {
   set block [ord::get_db_block]

@@ -16,7 +16,7 @@ under the release bars the partition gave SIGNOFF PASS and the top SIGNOFF FAIL 
 `make signoff` of that commit (run signoff-3) rebuilt both levels to GDS and ran the sign-off command (`signoff`,
 the project's sign-off) on each. The partition gave SIGNOFF PASS.
 The top gave SIGNOFF OPEN with 28 groups passed and one open: its static IR drop, which the command judges by
-putting each partition's whole power at the partition's centre (a 'tool:' row in
+putting each partition's whole power at the partition's center (a 'tool:' row in
 [signoff/pending](signoff/pending)). The project's flat IR check, which draws each partition's current over its
 own grid, stands in and passes. Every own check of `make signoff` passed.
 
@@ -50,7 +50,7 @@ estimate.
 | Port registers from the mean arrival | within 30 ps | 19.2 ps at SS | flat timing |
 | Static IR drop, block | 3% per rail | 1.62% VDD, 1.62% VSS | flat IR |
 | Static IR drop, partition's share | 1% | 0.86% VDD, 0.76% VSS (0.81% in the partition's own run) | flat IR, partition run |
-| Static IR drop, top's share | 2% | 1.29% VDD, 1.51% VSS; the command reads 2.80% and 3.68% at the partitions' centres (open, a limit of the command) | flat IR, top run |
+| Static IR drop, top's share | 2% | 1.29% VDD, 1.51% VSS; the command reads 2.80% and 3.68% at the partitions' centers (open, a limit of the command) | flat IR, top run |
 | DRC | no class beyond a stock block's | clean at both levels (partition 62 of 306 windows, top 416 of 2,080) | partition run, top run |
 | LVS | clean | clean at both levels | partition run, top run |
 | Router DRC | none | 0 at both levels | partition run, top run |
@@ -79,7 +79,7 @@ through detailed routing.
 
 Open (in signoff/pending):
 
-- the top's static IR drop as the command judges it: 2.80% and 3.68% at the partitions' centres, where the command
+- the top's static IR drop as the command judges it: 2.80% and 3.68% at the partitions' centers, where the command
   puts each partition's whole power. The flat IR check reads 1.29% and 1.51% for the top's share and 1.62% for the
   block. The row is a limit of the command ('tool:'), so the block is not signed off.
 
