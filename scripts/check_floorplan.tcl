@@ -1,5 +1,3 @@
-# CHECK_LEVEL=rach_part CHECK_DEF=build/rach_part/3_place.def [CHECK_LEFS="A.lef ..."] [CHECK_SCAN=unstitched] [CHECK_FLOW=flow] QT_QPA_PLATFORM=offscreen openroad -exit -no_splash scripts/check_floorplan.tcl
-
 # RESULTS
 set failures 0
 set passes 0

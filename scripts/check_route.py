@@ -1,12 +1,4 @@
 #!/usr/bin/env python3
-"""Route gate of the continuous integration.
-
-Reads the summary that a layout stage writes (reports/STAGE_summary.rpt) and fails when the router left DRC
-violations or when setup or hold slack is negative, unless signoff/pending lists the miss for that level
-(a row whose item starts with LEVEL:drc, or LEVEL:slack). A missing summary or field fails.
-
-    check_route.py LEVEL SUMMARY [PENDING]
-"""
 import re
 import sys
 
@@ -27,7 +19,7 @@ def listed(items, level, check):
 
 def main(argv):
     if len(argv) not in (3, 4):
-        print(__doc__)
+        print('usage: check_route.py LEVEL SUMMARY [PENDING]')
         return 2
     level, summary = argv[1], argv[2]
     pending = argv[3] if len(argv) == 4 else 'signoff/pending'

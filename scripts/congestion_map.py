@@ -1,6 +1,4 @@
 #!/usr/bin/env python3
-"""Draw the global-route congestion markers of partition layouts side by side."""
-
 import argparse
 import os
 import re
@@ -126,7 +124,8 @@ def ratio_colour(ratio):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__)
+    parser = argparse.ArgumentParser(
+        description="Draw the global-route congestion markers of partition layouts side by side.")
     parser.add_argument("--panel", nargs=2, action="append", required=True, metavar=("FOLDER", "TITLE"),
                         help="layout folder with 6_final.def and reports/, and the panel's title")
     parser.add_argument("--report", default="route_congestion.rpt", help="congestion report in reports/")

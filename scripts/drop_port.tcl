@@ -1,6 +1,3 @@
-# tclsh scripts/drop_port.tcl NETLIST.v MODULE PORT OUT.v
-# The port becomes an internal wire of MODULE, so whatever drove it stays and drives nothing.
-
 lassign $argv netlist module port output
 set channel [open $netlist]
 set text [read $channel]

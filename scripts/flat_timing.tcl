@@ -1,9 +1,3 @@
-# FLAT_MODE=func FLAT_CORNER=SS FLAT_PART_NETLIST=P.v FLAT_PART_SPEF=P.spef FLAT_TOP_NETLIST=T.v FLAT_TOP_SPEF=T.spef
-# FLAT_OUT=DIR [FLAT_SDC=C.sdc] [FLAT_MAX_LATENCY=646 FLAT_MAX_SKEW=120 FLAT_MAX_TAP_SPREAD=15 FLAT_MAX_PORT_OFFSET=30]
-# sta scripts/flat_timing.tcl
-# A SPEF path may hold {corner}, which becomes FLAT_CORNER; the word none times that level without parasitics.
-# FLAT_IDEAL_CLOCKS=1 times a stage before the clock tree with ideal clocks, and the clock figures then fail.
-
 # RESULTS
 set failures 0
 set passes 0
@@ -78,6 +72,7 @@ set sdc_file [setting FLAT_SDC constraints/rach_top_$mode.sdc]
 set out_dir [setting FLAT_OUT build/flat/${mode}_$corner]
 set part_netlist [setting FLAT_PART_NETLIST ""]
 set top_netlist [setting FLAT_TOP_NETLIST ""]
+# A SPEF path may hold {corner}, and the word none times that level without parasitics
 set part_spef [string map [list "{corner}" $corner] [setting FLAT_PART_SPEF ""]]
 set top_spef [string map [list "{corner}" $corner] [setting FLAT_TOP_SPEF ""]]
 set partitions [setting FLAT_PARTITIONS {u_part_sw u_part_se u_part_nw u_part_ne}]

@@ -1,5 +1,3 @@
-# FLAT_VIEW_DB=STAGE.odb|STAGE.def FLAT_VIEW_NETLIST=OUT.v FLAT_VIEW_SPEF=OUT.spef|none [FLAT_VIEW_LEFS="A.lef ..."]
-
 proc fail {message} {
   puts "flat views: FAIL $message"
   exit 1

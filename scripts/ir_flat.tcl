@@ -1,8 +1,3 @@
-# IR_FLAT_DEF=FLAT.def IR_FLAT_TOP_POWER=T.tsv IR_FLAT_PART_POWER=P.tsv IR_FLAT_OUT=DIR
-# [IR_FLAT_CONFIG=signoff/rach_top.toml IR_FLAT_TOP_LIMITS=... IR_FLAT_PART_LIMITS=... IR_FLAT_SUPPLY=0.70]
-# The DEF is scripts/merge_supply_def.py's: the top's cells and supply wiring with each partition's copied in
-# under INSTANCE/.
-
 # RESULTS
 set failures 0
 set passes 0
@@ -111,6 +106,9 @@ if {[llength $missing] > 0} {
 foreach file $lef_files {
   read_or_finish "cannot read $file" {read_lef $file}
 }
+
+# The DEF holds the top's cells and supply wiring with each partition's copied in under INSTANCE/, as
+# scripts/merge_supply_def.py writes it.
 read_or_finish "cannot read $def_file" {read_def $def_file}
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]

@@ -1,5 +1,3 @@
-# MOUTH_DEF=build/rach_part/6_final.def openroad -exit -no_splash scripts/mouth_nets.tcl
-
 proc fail {message} {
   puts "ERROR mouth nets: $message"
   exit 1

@@ -1,11 +1,3 @@
-# tclsh scripts/plain_sdc.tcl SOURCE.sdc ARRIVALS LAYOUT OUT.sdc
-# ARRIVALS holds one line 'CLOCK CORNER MIDWAY EARLY LATE COUNT' for each clock, the mean register
-# arrival in ps on the layout that LAYOUT names. Every port delay given against at_mean_arrival becomes a
-# number against the clock's edge. An input delay gains the late mean under -max and the early one under
-# -min, and an output delay loses the early mean under -max and the late one under -min, as a reference
-# pin's derated clock path would give. Loops and variables are resolved, comments are kept, and a source
-# line is dropped, so the result reads in any SDC reader.
-
 lassign $argv source_file arrivals_file layout output
 if {$output eq ""} {
   puts stderr "usage: tclsh scripts/plain_sdc.tcl SOURCE.sdc ARRIVALS LAYOUT OUT.sdc"
@@ -20,6 +12,8 @@ proc read_text {file_name} {
 }
 
 # MEAN ARRIVALS
+# One line 'CLOCK CORNER MIDWAY EARLY LATE COUNT' for each clock, the mean register arrival in ps on the
+# layout that LAYOUT names
 set means {}
 set corner ""
 foreach line [split [string trim [read_text $arrivals_file]] \n] {
@@ -106,7 +100,9 @@ proc port_delay {command args} {
     return
   }
 
-  # Without -max or -min a delay holds for both, so it becomes two lines.
+  # Without -max or -min a delay holds for both, so it becomes two lines. An input delay gains the late
+  # mean under -max and the early one under -min, and an output delay loses the early mean under -max and
+  # the late one under -min, as a reference pin's derated clock path would give.
   lassign $mean midway early late
   set sides [lsearch -all -inline -regexp $options {^-(max|min)$}]
   if {![llength $sides]} {
@@ -159,7 +155,8 @@ interp alias $sdc mean_clock_arrival {} mean_clock_arrival
 interp alias $sdc source {} skip_source
 
 # TRANSLATION
-# Commands run one at a time, so that the comments keep their places among them.
+# Commands run one at a time, so that the comments keep their places among them. Loops and variables are
+# resolved and a source line is dropped, so the result reads in any SDC reader.
 set lines {}
 set chunk ""
 set line_number 0

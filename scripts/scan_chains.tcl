@@ -1,5 +1,3 @@
-# tclsh scripts/scan_chains.tcl NETLIST.v TOP TABLE.hex [PART_NETLIST.v]
-
 proc fail {message} {
   puts "SCAN FAIL $message"
   exit 1

@@ -1,7 +1,6 @@
-# NETLIST_DB=STAGE.odb NETLIST_OUT=FILE.v [NETLIST_LEFS="A.lef ..."], run by the layout tool as tools/checks.mk shows
-# A DEF input needs NETLIST_LEFS: the technology LEF first, then the cell and macro LEFs.
-
 set input $::env(NETLIST_DB)
+
+# A DEF input needs NETLIST_LEFS, the technology LEF first and then the cell and macro LEFs
 if {[file extension $input] eq ".def"} {
   foreach lef $::env(NETLIST_LEFS) {
     read_lef $lef

@@ -1,5 +1,4 @@
 #!/bin/sh
-# Usage: scripts/xcheck.sh [--bad] [PLUSARGS...]
 set -u
 cd "$(dirname "$0")/.."
 out=build/checks/xcheck

@@ -1,5 +1,4 @@
 #!/bin/sh
-# The route gate must fail on a summary with misses that the pending list does not name.
 set -u
 cd "$(dirname "$0")/.."
 log=$(python3 scripts/check_route.py rach_part tests/cases/route_bad/route_summary.rpt tests/cases/route_bad/pending)

@@ -1,7 +1,4 @@
 #!/bin/sh
-# Usage: tests/check_targets_bad.sh [STAGE]
-# The target check must reject a hand-made bad layout item by item, a missing DEF, and the current
-# layouts of STAGE (default 3_place) under tightened limits.
 set -u
 cd "$(dirname "$0")/.."
 stage=${1:-3_place}

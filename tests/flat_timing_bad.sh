@@ -1,8 +1,4 @@
 #!/bin/sh
-# Usage: tests/flat_timing_bad.sh [STAGE]
-# Flat timing must fail on clock limits that the layouts of STAGE (default 4_cts, the first with a clock
-# tree) cannot meet, on a late SRAM clock pin, on a missing parasitics file, on parasitics of the wrong
-# level, and on a session that ends without its summary. One mode and corner keep it short.
 set -u
 cd "$(dirname "$0")/.."
 stage=${1:-4_cts}
@@ -10,6 +6,8 @@ build=${BUILD:-build}
 out=$build/flat/bad
 mkdir -p "$out"
 result=0
+
+# One mode and corner keep it short
 export FLAT_SOURCE=$stage FLAT_MODES=func FLAT_CORNERS=FF
 
 # expect_failures NAME "ITEMS" ENV...: the run exits 1 and fails each item (+ stands for a space)

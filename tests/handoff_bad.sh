@@ -1,8 +1,4 @@
 #!/bin/sh
-# Usage: tests/handoff_bad.sh [OUT_DIR]
-# The hand-off manifest must refuse a folder with a missing, stray or wrong view and levels built out of
-# order, and the plain constraints must refuse a command or a clock that they cannot resolve. A small
-# hand-made folder passes first, so that each refusal comes from its planted fault.
 set -u
 cd "$(dirname "$0")/.."
 out=${1:-${BUILD:-build}/handoff_bad}
@@ -11,6 +7,7 @@ mkdir -p "$out"
 result=0
 
 # HAND-MADE FOLDER
+# A small folder that passes first, so that each refusal comes from its planted fault
 make_case() {
   case_dir=$out/$1
   views=$case_dir/handoff

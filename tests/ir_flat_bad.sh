@@ -1,8 +1,4 @@
 #!/bin/sh
-# Usage: make ir-flat-bad, which gives the layout tool, the layouts and the power tables as IR_FLAT_* variables.
-# The flat IR check must fail where the top's via arrays from M9 and M8 down to M7 are taken out over one
-# partition, so that its current reaches it sideways through M7 and M6, where the vias onto that partition's
-# M5 straps are taken out, which cuts it off, and where a power table is missing.
 set -u
 cd "$(dirname "$0")/.."
 build=${BUILD:-build}

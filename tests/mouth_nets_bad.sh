@@ -1,5 +1,4 @@
 #!/bin/sh
-# The mouth net measure must stop with exit 1 on a missing DEF, a DEF without SRAMs and a DEF without wires.
 set -u
 cd "$(dirname "$0")/.."
 out=build/checks/mouth_nets_bad

@@ -1,10 +1,3 @@
-"""Merge the kit's cell layouts, and a hardened partition's GDS where given, into a routed DEF.
-
-Usage: stream_gds.py DEF GDS [PARTITION_LEF [PARTITION_GDS]]
-
-With a partition LEF but no partition GDS, the partitions stay empty cells, as for views of a placed partition.
-"""
-
 import os
 import re
 import sys
@@ -84,5 +77,5 @@ def main(def_file, gds_file, partition_lef=None, partition_gds=None):
 
 if __name__ == "__main__":
     if len(sys.argv) not in (3, 4, 5):
-        sys.exit(__doc__)
+        sys.exit("usage: stream_gds.py DEF GDS [PARTITION_LEF [PARTITION_GDS]]")
     main(*sys.argv[1:])
