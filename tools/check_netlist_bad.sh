@@ -1,9 +1,4 @@
 #!/bin/sh
-# Usage: tools/check_netlist_bad.sh PART_NETLIST "PART RTL FILES" [TOP_NETLIST "TOP RTL FILES"]
-# Three faults are planted in copies of the partition's netlist, and the scan shift test and the
-# equivalence check must reject each of them. A changed gate in the top's netlist must fail the top's
-# equivalence check too, which lets an x of the reference take any value. BAD_DIR (default
-# build/scan/bad) takes the copies and their logs.
 set -u
 cd "$(dirname "$0")/.."
 netlist=$1

@@ -1,6 +1,5 @@
 # NETLIST CHECKS
-# Scan shift simulation and equivalence with the RTL, on the last netlist of each level's flow. Used as
-# make -f Makefile -f tools/checks.mk TARGET, or included at the end of the Makefile.
+# Scan shift simulation and equivalence with the RTL, on the last netlist of each level's flow
 CHECK_THREADS ?= 4
 SCAN_DIR := $(BUILD)/scan
 EQ_ROOT ?= $(shell mkdir -p $(BUILD) && cd $(BUILD) && pwd -P)/eq

@@ -1,6 +1,5 @@
 # FLAT TIMING AND TARGETS
-# Flat timing of both levels and the targets that sign-off does not measure. Used as
-# make -f Makefile -f tools/checks_flat.mk TARGET, or included at the end of the Makefile.
+# Flat timing of both levels and the targets that sign-off does not measure
 FLAT_DIR := $(BUILD)/flat
 FLAT_THREADS ?= 4
 FINAL_FILES := $(foreach level,$(PART) $(TOP),$(level)/6_final.v $(level)/6_final.spef $(level)/6_final.def)

@@ -1,7 +1,6 @@
 # FLAT IR DROP
 # Static drop of the assembled block: the partition's cells and supply wiring copied into the top at each
-# instance, with the sign-off power tables of both levels. Used as make -f Makefile -f tools/checks_ir.mk
-# TARGET, or included at the end of the Makefile.
+# instance, with the sign-off power tables of both levels.
 IR_FLAT_DIR ?= $(BUILD)/ir_flat
 IR_FLAT_THREADS ?= 4
 IR_FLAT_TOOL ?= $(LAYOUT_TOOL) -exit -no_splash -threads $(IR_FLAT_THREADS)

@@ -1,13 +1,14 @@
 #!/bin/sh
-# Usage: tools/eqcheck.sh LEVEL NETLIST "RTL FILES" "CLOCKS" ["BLACKBOXES"]
-# EQ_ROOT (default eq in the checkout's build folder, its links resolved) must be a real folder: eqcheck
-# refuses a path through a symbolic link and inputs in its working folder, so the inputs lie in LEVEL/in below it.
 set -u
 level=${1:?level}
 netlist=$2
 sources=$3
 clocks=$4
 blackboxes=${5:-}
+
+# eqcheck refuses a path through a symbolic link and inputs in its working folder, so EQ_ROOT is a real
+# folder, by default eq in the checkout's build folder with its links resolved, and the inputs lie in
+# LEVEL/in below it.
 if [ -z "${EQ_ROOT:-}" ]; then
   build=$(dirname "$0")/../build
   mkdir -p "$build"

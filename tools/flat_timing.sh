@@ -1,9 +1,4 @@
 #!/bin/sh
-# Usage: tools/flat_timing.sh OUT_DIR
-# FLAT_SOURCE: final (the flow's 6_final netlists and SPEF), signoff (a whole sign-off run's layout and
-# parasitics), or a stage name (3_place, 4_cts, 5_route) whose databases give netlists and parasitics.
-# FLAT_PART_SOURCE and FLAT_TOP_SOURCE set one level's source, and FLAT_PART_NETLIST, FLAT_PART_SPEF,
-# FLAT_TOP_NETLIST and FLAT_TOP_SPEF name files directly.
 set -u
 cd "$(dirname "$0")/.."
 out=${1:-build/flat}
@@ -17,7 +12,8 @@ view_tool=${FLAT_VIEW_TOOL:-laypnr -exit -no_splash -threads $threads}
 mkdir -p "$out"
 
 # INPUTS
-# level_views LEVEL SOURCE sets netlist and spef for one level.
+# level_views LEVEL SOURCE sets netlist and spef for one level. SOURCE is final (the flow's 6_final netlist
+# and SPEF), signoff (a whole sign-off run's layout and parasitics), or a stage whose database gives both.
 level_views() {
   level=$1
   kind=$2

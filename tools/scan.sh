@@ -1,6 +1,4 @@
 #!/bin/sh
-# Usage: tools/scan.sh LEVEL OUT_DIR NETLIST [PART_NETLIST]
-# SCAN_TABLE=FILE skips the trace and shifts by that table, as the bad-input test does.
 set -u
 level=$1
 out=$2
@@ -35,6 +33,7 @@ done
 
 # CHAIN TABLE
 # Registers outside the chains (trace exit 3) fail the check, but the chains are shifted all the same.
+# SCAN_TABLE skips the trace and shifts by a given table, as the bad-input test does.
 table=${SCAN_TABLE:-$out/chains.hex}
 trace=0
 if [ -z "${SCAN_TABLE:-}" ]; then

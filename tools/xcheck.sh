@@ -1,5 +1,4 @@
 #!/bin/sh
-# Usage: tools/xcheck.sh FILE_LIST CELL_MODELS LOG [PLUSARGS...]
 set -u
 file_list=$1
 cell_models=$2
