@@ -2,8 +2,6 @@
 # The partition is a black box in the top's synthesis, which reads no view of it. Its layout views are
 # written from the partition's placed database, one corner a session, and the top's floorplan places
 # them as hardened macros. Once the partition is routed, its own final views and GDS take their place.
-TOP := $(BUILD)/rach_top
-TOP_SDC ?= constraints/rach_top_func.sdc
 TOP_ABSTRACT := $(TOP)/abstract
 TOP_SCRIPTS := flow/rach_top/setup.tcl
 PART_VIEW_STAGE ?= 3_place
@@ -141,14 +139,17 @@ $(TOP)/reports/ir.rpt: $(TOP)/6_final.def flow/rach_top/ir.tcl $(TOP_STAGE_INPUT
 	$(TOP_ENV) $(call lay_out,flow/rach_top/ir.tcl,$(TOP)/ir.log)
 
 # PICTURES
-# The top's pictures need the partition's layout view as well.
-$(TOP)/place.png: $(TOP)/3_place.odb flow/rach_top/picture.tcl
-	ABSTRACT_DIR=$(PART_VIEW_DIR) PICTURE_DEF=$(TOP)/3_place.def PICTURE_PNG=$@ \
-	$(PICTURE_TOOL) flow/rach_top/picture.tcl > $(TOP)/picture.log 2>&1
+# The top's pictures need the partition's layout view as well, and a larger width, since the cells show only
+# at about 0.15 um a pixel.
+TOP_PICTURE_ENV := PICTURE_LEFS=$(PART_VIEW_DIR)/rach_part.lef PICTURE_WIDTH=2600
 
-$(TOP)/route.png: $(TOP)/5_route.odb flow/rach_top/picture.tcl
-	ABSTRACT_DIR=$(PART_VIEW_DIR) PICTURE_DEF=$(TOP)/5_route.def PICTURE_PNG=$@ \
-	$(PICTURE_TOOL) flow/rach_top/picture.tcl > $(TOP)/route_picture.log 2>&1
+$(TOP)/place.png: $(TOP)/3_place.odb flow/common/picture.tcl
+	$(TOP_PICTURE_ENV) PICTURE_DEF=$(TOP)/3_place.def PICTURE_PNG=$@ \
+	$(PICTURE_TOOL) flow/common/picture.tcl > $(TOP)/picture.log 2>&1
+
+$(TOP)/route.png: $(TOP)/5_route.odb flow/common/picture.tcl
+	$(TOP_PICTURE_ENV) PICTURE_DEF=$(TOP)/5_route.def PICTURE_PNG=$@ \
+	$(PICTURE_TOOL) flow/common/picture.tcl > $(TOP)/route_picture.log 2>&1
 
 # SPINE CONGESTION
 # A trial global route of the placed top; the stage databases stay as they are.

@@ -1,8 +1,3 @@
-# IR_FLAT_DEF=FLAT.def IR_FLAT_TOP_POWER=T.tsv IR_FLAT_PART_POWER=P.tsv IR_FLAT_OUT=DIR
-# [IR_FLAT_CONFIG=signoff/rach_top.toml IR_FLAT_TOP_LIMITS=... IR_FLAT_PART_LIMITS=... IR_FLAT_SUPPLY=0.70]
-# The DEF is scripts/merge_supply_def.py's: the top's cells and supply wiring with each partition's copied in
-# under INSTANCE/.
-
 # RESULTS
 set failures 0
 set passes 0
@@ -111,6 +106,9 @@ if {[llength $missing] > 0} {
 foreach file $lef_files {
   read_or_finish "cannot read $file" {read_lef $file}
 }
+
+# The DEF holds the top's cells and supply wiring with each partition's copied in under INSTANCE/, as
+# scripts/merge_supply_def.py writes it.
 read_or_finish "cannot read $def_file" {read_def $def_file}
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
@@ -335,10 +333,6 @@ proc percent {volts} {
   return [expr {100.0 * $volts / $supply}]
 }
 
-proc place_of {name entry} {
-  return [format "%s (%.2f, %.2f)" $name [lindex $entry 1] [lindex $entry 2]]
-}
-
 # DROP BY RAIL
 # First the assembled block fed at the bumps. Then the same grid fed on every M5 strap of the partitions:
 # a partition connects to the top only through those straps, so its cells' drops in that solution are
@@ -425,9 +419,9 @@ foreach net_name $nets {
 
   foreach {item worst limit} [list "$net_name block" $block_worst $block_limit "$net_name top share" $top_worst $top_limit \
       "$net_name partition share" $part_worst $part_limit] {
-    set drop [lindex $worst 0]
-    report_item [expr {[percent $drop] <= $limit}] $item [format "%.2f%% (%.2f mV) at %s; at most %g%%" \
-      [percent $drop] [expr {$drop * 1e3}] [place_of [lindex $worst 1] [lindex $worst 2]] $limit]
+    lassign $worst drop name entry
+    report_item [expr {[percent $drop] <= $limit}] $item [format "%.2f%% (%.2f mV) at %s (%.2f, %.2f); at most %g%%" \
+      [percent $drop] [expr {$drop * 1e3}] $name [lindex $entry 1] [lindex $entry 2] $limit]
   }
 }
 

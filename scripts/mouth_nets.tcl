@@ -1,5 +1,3 @@
-# MOUTH_DEF=build/rach_part/6_final.def openroad -exit -no_splash scripts/mouth_nets.tcl
-
 proc fail {message} {
   puts "ERROR mouth nets: $message"
   exit 1
@@ -90,22 +88,57 @@ foreach region $regions {
     [expr {$y2 / double($dbu)}] [expr {($x2 - $x1) / double($dbu)}]]
 }
 
-proc in_region {box} {
-  global regions
-  foreach region $regions {
-    lassign $region x1 y1 x2 y2
-    if {[$box xMax] >= $x1 && [$box xMin] <= $x2 && [$box yMax] >= $y1 && [$box yMin] <= $y2} {
-      return 1
+# NETS AT THE MOUTHS
+# A pin counts when its shape touches a region, so the SRAM pins on the channel edge count too.
+set decoder [odb::dbWireDecoder]
+set measured {}
+set unrouted {}
+set single 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set boxes {}
+  set inside 0
+  foreach iterm [$net getITerms] {
+    set box [$iterm getBBox]
+    lappend boxes $box
+    if {$inside} {
+      continue
+    }
+    foreach region $regions {
+      lassign $region x1 y1 x2 y2
+      if {[$box xMax] >= $x1 && [$box xMin] <= $x2 && [$box yMax] >= $y1 && [$box yMin] <= $y2} {
+        set inside 1
+        break
+      }
     }
   }
-  return 0
-}
+  if {!$inside} {
+    continue
+  }
+  foreach bterm [$net getBTerms] {
+    lappend boxes [$bterm getBBox]
+  }
+  if {[llength $boxes] < 2} {
+    incr single
+    continue
+  }
 
-# Routed length is the sum of the path segments. The Tcl binding of dbWire getLength hands back a
-# pointer, not a number, so the wire is decoded here. Vias and patches add no length.
-set decoder [odb::dbWireDecoder]
-proc wire_length {wire} {
-  global decoder
+  # Half-perimeter of the pin centers
+  set xs [lmap box $boxes {expr {([$box xMin] + [$box xMax]) / 2.0}}]
+  set ys [lmap box $boxes {expr {([$box yMin] + [$box yMax]) / 2.0}}]
+  set hpwl [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+    + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / $dbu}]
+
+  set wire [$net getWire]
+  if {$wire eq "NULL" || $wire eq ""} {
+    lappend unrouted [$net getName]
+    continue
+  }
+
+  # Routed length is the sum of the path segments. The Tcl binding of dbWire getLength hands back a
+  # pointer, not a number, so the wire is decoded here. Vias and patches add no length.
   $decoder begin $wire
   set length 0
   set previous ""
@@ -128,50 +161,7 @@ proc wire_length {wire} {
       set previous $point
     }
   }
-  return $length
-}
-
-# NETS AT THE MOUTHS
-# A pin counts when its shape touches a region, so the SRAM pins on the channel edge count too.
-set measured {}
-set unrouted {}
-set single 0
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "SIGNAL"} {
-    continue
-  }
-  set boxes {}
-  set inside 0
-  foreach iterm [$net getITerms] {
-    set box [$iterm getBBox]
-    lappend boxes $box
-    if {!$inside && [in_region $box]} {
-      set inside 1
-    }
-  }
-  if {!$inside} {
-    continue
-  }
-  foreach bterm [$net getBTerms] {
-    lappend boxes [$bterm getBBox]
-  }
-  if {[llength $boxes] < 2} {
-    incr single
-    continue
-  }
-
-  # Half-perimeter of the pin centres
-  set xs [lmap box $boxes {expr {([$box xMin] + [$box xMax]) / 2.0}}]
-  set ys [lmap box $boxes {expr {([$box yMin] + [$box yMax]) / 2.0}}]
-  set hpwl [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
-    + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / $dbu}]
-
-  set wire [$net getWire]
-  if {$wire eq "NULL" || $wire eq ""} {
-    lappend unrouted [$net getName]
-    continue
-  }
-  set routed [expr {[wire_length $wire] / double($dbu)}]
+  set routed [expr {$length / double($dbu)}]
   lappend measured [list [$net getName] $routed $hpwl [expr {$routed - $hpwl}]]
 }
 
