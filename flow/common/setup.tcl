@@ -116,55 +116,7 @@ proc flow_option {name} {
   return {}
 }
 
-# CLOCK LEAVES
-# The leaf net of the free-running tree below root_net whose driver is nearest to the pin. A leaf drives
-# registers alone, so a register hung on an upper branch does not count. Only buffers are followed, so a
-# clock gate's branch is never chosen.
-proc nearest_clock_leaf {root_net iterm} {
-  lassign [$iterm getAvgXY] found pin_x pin_y
-  set best {}
-  set best_distance {}
-  set pending [list $root_net]
-  while {[llength $pending]} {
-    set net [lindex $pending 0]
-    set pending [lrange $pending 1 end]
-    set drives_register 0
-    set drives_other 0
-    foreach load [$net getITerms] {
-      if {[$load getIoType] ne "INPUT"} {
-        continue
-      }
-      set inst [$load getInst]
-      set master [$inst getMaster]
-      if {[$master isSequential] && ![string match ICG* [$master getName]]} {
-        set drives_register 1
-        continue
-      }
-      set drives_other 1
-      if {[string match BUF* [$master getName]]} {
-        set output [$inst findITerm Y]
-        if {[$output getNet] ne "NULL"} {
-          lappend pending [$output getNet]
-        }
-      }
-    }
-    set driver [$net getFirstOutput]
-    if {!$drives_register || $drives_other || $driver eq "NULL"} {
-      continue
-    }
-    lassign [$driver getAvgXY] found x y
-    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-    if {$best eq "" || $distance < $best_distance} {
-      set best $net
-      set best_distance $distance
-    }
-  }
-  if {$best eq ""} {
-    error "clock: no register leaf below [$root_net getName]"
-  }
-  return $best
-}
-
+# TEXT HELPERS
 proc command_text {args} {
   with_output_to_variable text $args
   return $text

@@ -5,14 +5,13 @@ read_top_timing_setup $sdc_file
 set_routing_layers -signal $min_layer-$max_layer -clock M4-$max_layer
 set block [ord::get_db_block]
 
-# SRAM CLOCK PINS
-# The tree builder would put the SRAMs on a macro tree of their own, clocked well before the registers.
-# Their clock pins leave the clock net here and join the register tree's nearest leaf once it is built.
-set srams {}
+# SRAM CLOCK GATES
+# Each SRAM's gate is a sink of the register tree and drives the macro's clock pin alone. It takes the
+# partitions' gate cell.
+set gate_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_SL]
 foreach name [insts_of_master $macro_master] {
-  set sram [$block findInst $name]
-  [$sram findITerm clk] disconnect
-  lappend srams $sram
+  set gate [[[[[$block findInst $name] findITerm clk] getNet] getFirstOutput] getInst]
+  $gate swapMaster $gate_master
 }
 
 # H-TREE
@@ -36,30 +35,6 @@ estimate_parasitics -placement
 # TOP TREE LATENCY
 match_top_latency SS {estimate_parasitics -placement}
 
-# SRAMs ONTO THE TREE
-# Each SRAM gets a leaf buffer of its own, a copy of the buffer of its nearest register leaf on the same
-# input net. It is then clocked with those registers, and its clock pin does not slow their leaf's edges.
-set tap_net [[[$block findInst htree_top] findITerm Y] getNet]
-set leaves [lmap sram $srams {nearest_clock_leaf $tap_net [$sram findITerm clk]}]
-set index 0
-foreach sram $srams leaf $leaves {
-  set clock_pin [$sram findITerm clk]
-  set leaf_buffer [[$leaf getFirstOutput] getInst]
-  # Buffer and net take different names, since a SPEF name map that holds both under one name leaves
-  # the net without parasitics.
-  set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] sram_clock_buffer_$index]
-  set net [odb::dbNet_create $block sram_clock_$index]
-  $net setSigType CLOCK
-  [$buffer findITerm A] connect [[$leaf_buffer findITerm A] getNet]
-  [$buffer findITerm Y] connect $net
-  $clock_pin connect $net
-  [$buffer findITerm VDD] connect [$block findNet VDD]
-  [$buffer findITerm VSS] connect [$block findNet VSS]
-  $buffer setLocation {*}[lmap value [iterm_center $clock_pin] {expr {int($value)}}]
-  $buffer setPlacementStatus PLACED
-  puts "clock: [$sram getName] beside [$leaf getName]"
-  incr index
-}
 detailed_placement
 estimate_parasitics -placement
 report_top_clock cts_tree $signoff_corners
