@@ -50,35 +50,6 @@ puts "eco: $port_buffers port buffers"
 # routes at the channel mouths now that the channels are wider. The functional constraints hold scan_en
 # low, and the timer then leaves its buffer tree out of that repair, though sign-off checks its slew. The
 # repair runs with scan_en free.
-proc swap_slew_drivers {} {
-  set swapped 0
-  set text [command_text report_check_types -max_slew -violators]
-  foreach line [split $text \n] {
-    if {![regexp {^(\S+)/(\w+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> inst_name pin_name]} {
-      continue
-    }
-    set inst [[ord::get_db_block] findInst [string map {\\ {}} $inst_name]]
-    if {$inst eq "NULL"} {
-      continue
-    }
-    set net [[$inst findITerm $pin_name] getNet]
-    if {$net eq "NULL"} {
-      continue
-    }
-    foreach iterm [$net getITerms] {
-      if {![$iterm isOutputSignal]} {
-        continue
-      }
-      set driver [$iterm getInst]
-      set master [[$driver getMaster] getName]
-      if {[regexp {^(.*)_ASAP7_75t_(R|L)$} $master -> base]} {
-        $driver swapMaster [[ord::get_db] findMaster ${base}_ASAP7_75t_SL]
-        incr swapped
-      }
-    }
-  }
-  puts "eco: $swapped drivers of nets over the slew limit swapped to SLVT"
-}
 swap_slew_drivers
 set eco_slew_margin 10
 unset_case_analysis [get_ports scan_en]

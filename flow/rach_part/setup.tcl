@@ -45,3 +45,35 @@ proc pad_input_hold {ports buffer_cell margin setup_reserve {rounds 4}} {
   puts "hold: $padded delay cells behind input ports"
   return $padded
 }
+
+# SLEW DRIVERS
+# The driver of every net that reports over the slew limit goes to SLVT, which keeps its footprint and wires.
+proc swap_slew_drivers {} {
+  set swapped 0
+  set text [command_text report_check_types -max_slew -violators]
+  foreach line [split $text \n] {
+    if {![regexp {^(\S+)/(\w+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> inst_name pin_name]} {
+      continue
+    }
+    set inst [[ord::get_db_block] findInst [string map {\\ {}} $inst_name]]
+    if {$inst eq "NULL"} {
+      continue
+    }
+    set net [[$inst findITerm $pin_name] getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} {
+        continue
+      }
+      set driver [$iterm getInst]
+      set master [[$driver getMaster] getName]
+      if {[regexp {^(.*)_ASAP7_75t_(R|L)$} $master -> base]} {
+        $driver swapMaster [[ord::get_db] findMaster ${base}_ASAP7_75t_SL]
+        incr swapped
+      }
+    }
+  }
+  puts "slew: $swapped drivers of nets over the slew limit swapped to SLVT"
+}
