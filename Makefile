@@ -210,6 +210,41 @@ ci-netlists: ci-flow
 include tools/checks_flat.mk
 include tools/checks_ir.mk
 
+# POWER BY UNIT
+# The sign-off runs' power tables grouped by unit and kind, with the register loads of an RTL run of the bench
+# case workload that dumps every register of the level. The inputs are read where they stand and are no
+# prerequisites, so this never starts a layout stage. POWER_SOURCE holds the rtl, sim, tb and tests/cases
+# folders that the netlists were built from.
+POWER_DIR ?= $(BUILD)/power
+POWER_SIGNOFF ?= $(BUILD)/signoff
+POWER_NETLISTS ?= $(BUILD)
+POWER_SOURCE ?= .
+POWER_LIBRARY := $(foreach vt,R L SL,--lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	--lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
+	$(foreach vt,RVT LVT SLVT,--liberty $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_TT_nldm_220123.lib)
+# The command takes the partition's activity from this instance of the bench
+POWER_SCOPE_rach_part := rach_tb.dut.u_part_sw
+POWER_SCOPE_rach_top := rach_tb.dut
+POWER_BLOCKS_rach_top = --block-netlist $(POWER_NETLISTS)/rach_part/6_final.v \
+	--block-report rach_part=$(POWER_SIGNOFF)/rach_part/report.json
+power_level = --level $(1) $(POWER_LIBRARY) $(POWER_BLOCKS_$(1)) --report $(POWER_SIGNOFF)/$(1)/report.json \
+	--scope $(POWER_SCOPE_$(1))
+power_inputs = $(power_level) --activity $(POWER_SIGNOFF)/$(1)/activity/activity.tcl --limits signoff/$(1).limits.toml \
+	--vcd $(POWER_DIR)/$(1)/workload.vcd
+
+.PHONY: power-units
+
+power-units: $(POWER_DIR)/rach_part_units.txt $(POWER_DIR)/rach_top_units.txt
+
+$(POWER_DIR)/%_units.txt: FORCE
+	@mkdir -p $(POWER_DIR)/$*
+	python3 scripts/power_units.py --netlist $(POWER_NETLISTS)/$*/6_final.v $(call power_level,$*) \
+		--write-dumpvars $(POWER_DIR)/$*/power_dump_vars.svh
+	tools/power_dump.sh $(POWER_SOURCE) $(POWER_DIR)/$*/power_dump_vars.svh $(POWER_DIR)/$*/workload.vcd
+	python3 scripts/power_units.py --netlist $(POWER_NETLISTS)/$*/6_final.v \
+		--instances $(POWER_SIGNOFF)/$*/power/instances.tsv $(call power_inputs,$*) > $@.new; \
+	status=$$?; tail -1 $@.new; [ $$status -eq 0 ] && mv $@.new $@
+
 # SIGN-OFF
 # Rebuilds every level to GDS, runs the sign-off command on the partition and then the top (one whole run at a
 # time, since each needs up to 36 GB), then the own checks and the hand-off folder. Every step runs even after
