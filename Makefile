@@ -232,7 +232,7 @@ power_level = --level $(1) $(POWER_LIBRARY) $(POWER_BLOCKS_$(1)) --report $(POWE
 power_inputs = $(power_level) --activity $(POWER_SIGNOFF)/$(1)/activity/activity.tcl --limits signoff/$(1).limits.toml \
 	--vcd $(POWER_DIR)/$(1)/workload.vcd
 
-.PHONY: power-units
+.PHONY: power-units power-units-bad
 
 power-units: $(POWER_DIR)/rach_part_units.txt $(POWER_DIR)/rach_top_units.txt
 
@@ -244,6 +244,12 @@ $(POWER_DIR)/%_units.txt: FORCE
 	python3 scripts/power_units.py --netlist $(POWER_NETLISTS)/$*/6_final.v \
 		--instances $(POWER_SIGNOFF)/$*/power/instances.tsv $(call power_inputs,$*) > $@.new; \
 	status=$$?; tail -1 $@.new; [ $$status -eq 0 ] && mv $@.new $@
+
+# FAILING INPUTS
+# The partition's own files with a row taken out of the power table, and with a cell that no library holds
+power-units-bad:
+	tests/power_units_bad.sh $(POWER_DIR)/bad $(POWER_NETLISTS)/rach_part/6_final.v \
+		$(POWER_SIGNOFF)/rach_part/power/instances.tsv $(call power_inputs,rach_part)
 
 # SIGN-OFF
 # Rebuilds every level to GDS, runs the sign-off command on the partition and then the top (one whole run at a
