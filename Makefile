@@ -273,6 +273,7 @@ SIGNOFF_STEPS := \
 	"$(MAKE) ir-flat" \
 	"$(MAKE) ir-flat-bad" \
 	"$(MAKE) targets" \
+	"$(MAKE) power-units power-units-bad" \
 	"$(MAKE) scan-part scan-top" \
 	"$(MAKE) eq-part eq-top" \
 	"scripts/xcheck.sh"
