@@ -4,8 +4,8 @@ Design review
 The architecture plan was reviewed before any design work by reviewers who had no part in it and who read only the
 requirements and the plan. They worked concrete cases through it and reported the faults they could show. The plan
 was then fixed. A second review of the settled interfaces found five more cases (rows A to E), and a review of the
-layouts of the first whole sign-off runs found four more (rows F to I). The specification and the interface
-specification carry every fix below.
+layouts of the first whole sign-off runs found four more (rows F to I). The trial layouts of the clock gates added
+for power showed one more (row J). The specification and the interface specification carry every fix below.
 
 The last column names the testbench run (``+test=NAME``), the reference model self-check (``model/test_model.py``)
 or the layout run that covers the case. Pass or fail of each run is recorded with the runs, not here.
@@ -182,3 +182,12 @@ or the layout run that covers the case. Pass or fail of each run is recorded wit
      - The bench compares each start, seen through ``desc_ready``, with the start rule's schedule.
      - ``+test=tlast`` (the mutant starts a window 313 cycles late), and the mutants check of the top run of
        signoff-3.
+   * - J
+     - A clock gate in front of each SRAM, hung after the tree beside the branch of the nearest register leaf as
+       the SRAM clock pins had been, put all four of the top's gates on one branch. The macros were clocked about
+       100 ps after the top's registers, and the top missed setup by 62 ps at global route.
+     - serious
+     - Every clock gate, the SRAM gates included, is a sink of its level's register tree, and the tree builder
+       places it so that the registers or the macro behind it meet the tree's latency.
+     - The trial layouts of the clock gate change (SRAM pins at 275 to 282 ps against registers at 268 to 288 ps in
+       the partition at SS), and flat timing's skew and insertion, which count the twenty SRAM clock pins.

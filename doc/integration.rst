@@ -401,10 +401,12 @@ Views
 -----
 
 ``make handoff-views`` collects the views into ``build/handoff`` from each level's final database and writes
-``MANIFEST.rst`` beside them, with the commit and the run that made each file. It never starts a flow stage. In
-signoff-3 the manifest names no run, because ``make signoff`` passes no run name. It gives the commit as
-``c9126b9-dirty``, because the sign-off command records its figures in the checkout before the views are collected.
-The views are those of part-route-7 and top-route-8.
+``MANIFEST.rst`` beside them, with the commit and the run that made each file. It never starts a flow stage.
+``make signoff SIGNOFF_RUN=NAME`` collects the views as soon as both layouts are built, before either sign-off run
+can record its figures in the checkout, and in that step the manifest refuses a tree that differs from its commit
+or a run without a name. Release 1.0's manifest (signoff-3) named no run and gave its commit as ``c9126b9-dirty``,
+because the views were then collected after the recording runs. The views are those of part-route-7 and
+top-route-8.
 
 .. list-table::
    :header-rows: 1

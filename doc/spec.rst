@@ -611,6 +611,38 @@ Each partition tree keeps its registers within 30 ps of its mean latency. The to
 latency that the partition views give, within the same 30 ps. The remaining 45 ps of the skew limit is margin. The
 ``reg_clk`` tree is small and stands in the arm.
 
+Clock gates
+~~~~~~~~~~~
+
+Every clock gate is a kit ICG cell behind ``rach_clock_gate``, with its test enable on ``scan_en``, so that scan shift
+clocks every register. A gate passes the edge that ends a cycle in which its enable is high.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate
+     - Enable
+     - Clocks
+   * - datapath (partition)
+     - a fill or step cycle, or a lane still in the engines
+     - staging register, lag engines
+   * - signs (partition)
+     - the sign, count and bias load cycles of a search's fill
+     - sequence signs, their counts and biases, the engines' copies of the signs
+   * - write data, one a memory (partition)
+     - a write to that memory
+     - the memory's write-data register
+   * - read word, one a memory (partition)
+     - the cycle after a read of that memory
+     - the memory's read-word register
+   * - SRAM, one a memory (both levels)
+     - the memory's chip enable
+     - the macro's clock pin
+
+The SRAM's Liberty view charges its clock pin on every edge, whether the macro is enabled or not, so the macro
+sees only its enabled edges. Each gate's clock pin is a sink of its level's register tree, and the tree builder
+places the SRAM gates so that the macro's clock pin meets the registers' latency.
+
 Cross-spine timing
 ~~~~~~~~~~~~~~~~~~
 
@@ -660,11 +692,159 @@ M7 are denser (2.7 and 4.32 um), with via stacks down to the partitions' M5 stra
 comes up through those two layers. Over each SRAM M5 and M7 are denser (2.16 and 4.32 um). The M8 and M9 straps are as
 wide as the kit allows, since M9 carries 0.4 ohm a square and each bump feeds it at a single point.
 
+A partition takes its supply only through the top's M6 and M7 straps over it and the V7 arrays from those M7
+straps up to M8. The core grid's straps stop short of the partition's outline and the partition's own rails end
+inside it, so no supply current enters a partition from the side. Each M7 strap over a partition runs out to every
+M8 strap of its net that overlaps the outline. The north partitions' edges fall inside VDD's M8 straps, so there
+the VDD straps also meet M8 just outside the outline, while VSS meets M8 only inside it. Without the V7 and V8
+arrays over a partition its VSS is therefore cut off, and its VDD is fed only along M7 from the outline's edges.
+
 The sign-off command's IR check puts a hardened partition's whole power on its pin nodes at its center line, so
 it cannot judge the split. The project's flat IR check (make ir-flat) copies each partition's cells and supply
 wiring into the top, gives every cell its own level's sign-off power, feeds the bump points, and solves each rail
 twice: once from the bumps, and once with every partition M5 strap held at the supply. The second solution is the
 partition's share, and the difference is the top's.
+
+Power on the workload
+~~~~~~~~~~~~~~~~~~~~~
+
+Power is the sign-off command's figure at the typical corner, with the activity of its gate-level run of the bench
+case ``workload`` (6,904 ns, 10,153 cycles at 680 ps, searches in 63% of them) and 6 mW for each SRAM on top of
+its Liberty power. ``make power-units`` groups the command's own power of each instance by unit and kind.
+Registers go by name, the clock network is traced from the clock ports, and every logic cell is shared equally
+over the register and SRAM pins that it drives. A register's clock-pin part is its clock-pin toggle rate times
+the internal energy per toggle of the idle registers of its cell. Loads are the share of cycles in which a flop's
+register takes a new value, weighted by flops, from an RTL run of the same case.
+
+Release 1.0 (run power-0, a rebuild of the release whose figures equal signoff-3's) spent its partition power as
+below. More than a fifth went into the SRAMs' clock pins, which the macro's Liberty view charges 1.345 pJ on every
+edge, enabled or not.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Partition unit
+     - Flops
+     - Loads
+     - Clock pins (mW)
+     - Data (mW)
+     - Logic (mW)
+     - SRAM (mW)
+     - Total (mW)
+   * - staging register
+     - 5,811
+     - 61%
+     - 6.64
+     - 6.35
+     - 2.63
+     -
+     - 15.62
+   * - sequence signs and copies
+     - 855
+     - 0.01%
+     - 1.59
+     - 0.01
+     - 0.12
+     -
+     - 1.72
+   * - engine tap adders
+     - 1,956
+     - 63%
+     - 2.19
+     - 1.93
+     - 11.93
+     -
+     - 16.06
+   * - engine carry-save stages
+     - 984
+     - 63%
+     - 1.11
+     - 0.65
+     - 1.87
+     -
+     - 3.63
+   * - engine final add
+     - 756
+     - 42%
+     - 0.87
+     - 0.60
+     - 1.17
+     -
+     - 2.64
+   * - engine squarers
+     - 1,008
+     - 32%
+     - 1.13
+     - 0.37
+     - 2.07
+     -
+     - 3.57
+   * - engine energy
+     - 192
+     - 63%
+     - 0.22
+     - 0.11
+     - 0.28
+     -
+     - 0.60
+   * - neighbour add
+     - 193
+     - 62%
+     - 0.36
+     - 0.07
+     - 0.37
+     -
+     - 0.80
+   * - writer
+     - 545
+     - 36%
+     - 0.97
+     - 0.23
+     - 0.66
+     -
+     - 1.86
+   * - memories (macros, input and read-word registers)
+     - 1,064
+     - 39%
+     - 1.89
+     - 0.36
+     - 0.69
+     - 16.56
+     - 19.50
+   * - search control
+     - 48
+     - 15%
+     - 0.08
+     - 0.01
+     - 0.02
+     -
+     - 0.11
+   * - clock tree
+     -
+     -
+     - 8.22
+     -
+     -
+     -
+     - 8.22
+   * - total, with 24 mW for the SRAMs
+     - 13,412
+     - 51%
+     - 25.27
+     - 10.67
+     - 21.82
+     - 40.56
+     - 98.31
+
+The clock-pin column holds the tree in its last row. At the top (68.3 mW of its own) the energy store's four
+SRAMs took 16.47 mW of Liberty power, the chain pipes 5.51 mW, the descriptor and result queues 3.82 mW (2,246
+flops that load in 0.07% of cycles), the stream slices 3.74 mW, the peak logic and CFAR 3.94 mW and the clock tree
+7.10 mW. The block took 461.6 mW.
+
+The largest shares decided the change. Every SRAM's clock is gated with its chip enable, and the memories'
+write-data and read-word registers and the sign registers have gates of their own (section Clock gates). The
+staging register and the engines already stop between searches behind the datapath gate, and within a search
+they load in almost every cycle.
 
 Scan
 ----
@@ -780,11 +960,17 @@ the two escape channels (21.6 um each), the 2.97 um of added height to the logic
      -
      - 175,738
 
-One RTL change was made after the freeze. The window writer keeps its data registers and its hold select once
+Two RTL changes were made after the freeze. The window writer keeps its data registers and its hold select once
 for each bank, so that each copy feeds only the memory registers in its own escape channel. Before it, each data
 net ran from one register to both channel mouths, and the routed partition's slew misses, its worst setup paths
 (from the hold select to the memory data registers) and the ECO's unrouted nets all sat on those nets at the
 mouths (runs part-route-6 and signoff-2).
+
+The second change is for power. The release 1.0 layout's power table (section Power) showed each SRAM drawing
+3.95 mW at its clock pin on every edge, 15.8 of the partition's 16.6 mW of SRAM power, while a memory is enabled
+in under a third of the workload's cycles, and the memory and sign registers sitting on the free-running clock
+while they load in a few cycles of a window. The SRAMs, the memories' write-data and read-word registers and the
+sign registers now have clock gates (section Clock gates).
 
 References
 ----------
