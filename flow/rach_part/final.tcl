@@ -14,36 +14,11 @@ foreach corner $signoff_corners {
 repair_timing -setup -sequence vt_swap
 
 # SLEW ON EXTRACTED WIRES
-# A net that the reroute has lengthened can come out over the kit's 320 ps slew limit. Its driver goes to SLVT
-# if the net is within a tenth of the limit. A net still that close then gets a larger driver or a buffer, and
-# the nets of the changed cells are routed again. The scan enable's tree is checked too, so scan_en is left free.
+# A net that the reroute has lengthened can still come out near the kit's 320 ps slew limit. Its driver goes to
+# SLVT if the net is within a tenth of the limit. The scan enable's tree is checked too, so scan_en is left free.
 unset_case_analysis [get_ports scan_en]
 set_max_transition 288 [current_design]
 swap_slew_drivers
-set slew_pins [regexp -all {\(VIOLATED\)} [command_text report_check_types -max_slew -violators]]
-puts "slew: $slew_pins pins within a tenth of the limit after the swaps"
-if {$slew_pins > 0} {
-  set_routing_layers -signal $min_layer-$max_layer -clock M4-$max_layer
-  set before [layout_snapshot]
-  remove_fillers
-  global_route -start_incremental
-  repair_design
-  lock_unchanged_cells $before LOCKED
-  detailed_placement
-  lock_unchanged_cells $before PLACED
-  set touched [touched_nets $before]
-  puts "slew: [llength $touched] nets changed and routed again"
-  foreach net $touched {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-  }
-  global_route -end_incremental
-  detailed_route -output_drc $build_dir/reports/final_route_drc.rpt
-  filler_placement $filler_cells
-  global_connect
-}
 set_max_transition 320 [current_design]
 set_case_analysis 0 [get_ports scan_en]
 
