@@ -79,47 +79,21 @@ foreach net $touched {
 global_route -end_incremental
 detailed_route -output_drc $build_dir/reports/eco_drc.rpt
 
-# The incremental route can stop with a few markers at the channel mouths, and the reroute can lengthen a net
-# past the slew limit. In each round the nets that a marker names lose their wires and the router goes on from
-# the rest. A round without markers extracts the block, swaps the drivers of nets within a tenth of the limit to
-# SLVT, and gives a net still that close a larger driver or a buffer, whose changed nets are then routed again.
-# The scan enable's tree is checked too, so scan_en is left free for the slew repair.
+# The incremental route can stop with a few markers at the channel mouths. The nets that a marker names
+# lose their wires and the router goes on from the rest, up to three more times.
 proc marker_nets {report} {
   set names [lsort -unique [regexp -all -inline {net:\S+} [read_text $report]]]
   return [lmap name $names {string range $name 4 end}]
 }
-for {set round 1} {$round <= 5} {incr round} {
+for {set round 1} {$round <= 3} {incr round} {
   set names [marker_nets $build_dir/reports/eco_drc.rpt]
-  set slew_pins 0
   if {[llength $names] == 0} {
-    time_extracted $build_dir/5_1_eco.spef $signoff_corners
-    unset_case_analysis [get_ports scan_en]
-    set_max_transition 288 [current_design]
-    swap_slew_drivers
-    set slew_pins [regexp -all {\(VIOLATED\)} [command_text report_check_types -max_slew -violators]]
-    if {$slew_pins == 0} {
-      set_max_transition 320 [current_design]
-      set_case_analysis 0 [get_ports scan_en]
-      break
-    }
+    break
   }
-  puts "eco: round $round routes [llength $names] nets again and repairs $slew_pins slew pins: [join $names { }]"
-  set round_before [layout_snapshot]
+  puts "eco: round $round routes [llength $names] nets again: [join $names { }]"
   global_route -start_incremental
-  if {$slew_pins > 0} {
-    repair_design
-    repair_timing -setup -sequence vt_swap
-    lock_unchanged_cells $round_before LOCKED
-    detailed_placement
-    lock_unchanged_cells $round_before PLACED
-    set_max_transition 320 [current_design]
-    set_case_analysis 0 [get_ports scan_en]
-  }
-  set rerouted [touched_nets $round_before]
   foreach name $names {
-    lappend rerouted [$block findNet [string map {\\ {}} $name]]
-  }
-  foreach net $rerouted {
+    set net [$block findNet [string map {\\ {}} $name]]
     if {$net ne "NULL" && [$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }

@@ -14,8 +14,8 @@ foreach corner $signoff_corners {
 repair_timing -setup -sequence vt_swap
 
 # SLEW ON EXTRACTED WIRES
-# A net that the reroute has lengthened can still come out near the kit's 320 ps slew limit. Its driver goes to
-# SLVT if the net is within a tenth of the limit. The scan enable's tree is checked too, so scan_en is left free.
+# A net that the reroute has lengthened can come out over the kit's 320 ps slew limit. Its driver goes to SLVT
+# if the net is within a tenth of the limit. The scan enable's tree is checked too, so scan_en is left free.
 unset_case_analysis [get_ports scan_en]
 set_max_transition 288 [current_design]
 swap_slew_drivers
