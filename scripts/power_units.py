@@ -22,7 +22,7 @@ PART_UNITS = [
     ("engine energy", r"g_engine\[\d+\]\.(u_engine\.energy\[|g_sometimes_live\.)"),
     ("neighbour add", r"u_neighbor_add\."),
     ("writer", r"u_writer\."),
-    ("memories", r"g_memory\[\d+\]\.|memory_(enable|write)\[|read_word\["),
+    ("memories", r"g_memory\[\d+\]\.|memory_(enable|write)\[|read_(word|done)\["),
     ("search control", r"u_control\."),
 ]
 
