@@ -846,6 +846,60 @@ write-data and read-word registers and the sign registers have gates of their ow
 staging register and the engines already stop between searches behind the datapath gate, and within a search
 they load in almost every cycle.
 
+With the gates (run power-6, the same outline and workload) a memory's clock runs in 18% of the cycles, its
+read-word register in 4% and its write-data register in 5%, and the sign registers in 0.2%. The partition draws
+77.4 mW, 21% less, and the block 366.0 (461.6 before) mW:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Partition unit
+     - Release 1.0 (mW)
+     - With the gates (mW)
+   * - staging
+     - 15.62
+     - 15.03
+   * - sequence signs
+     - 1.72
+     - 0.07
+   * - engine tap adders
+     - 16.06
+     - 14.07
+   * - engine carry-save stages
+     - 3.63
+     - 3.35
+   * - engine final add
+     - 2.64
+     - 2.58
+   * - engine squarers
+     - 3.57
+     - 3.48
+   * - engine energy
+     - 0.60
+     - 0.59
+   * - neighbour add
+     - 0.80
+     - 0.75
+   * - writer
+     - 1.86
+     - 1.81
+   * - memories
+     - 19.50
+     - 4.48
+   * - search control
+     - 0.11
+     - 0.10
+   * - clock tree
+     - 8.22
+     - 7.03
+   * - total, with 24 mW for the SRAMs
+     - 98.31
+     - 77.36
+
+The staging register and the engines, now almost three quarters of the partition's cell power, are untouched. At the
+top the energy store's four SRAMs fall from 16.47 to 4.73 mW of Liberty power, and the top's own power from 68.3
+to 56.6 mW.
+
 Scan
 ----
 
@@ -968,7 +1022,7 @@ mouths (runs part-route-6 and signoff-2).
 
 The second change is for power. The release 1.0 layout's power table (section Power) showed each SRAM drawing
 3.95 mW at its clock pin on every edge, 15.8 of the partition's 16.6 mW of SRAM power, while a memory is enabled
-in under a third of the workload's cycles, and the memory and sign registers sitting on the free-running clock
+in 18% of the workload's cycles, and the memory and sign registers sitting on the free-running clock
 while they load in a few cycles of a window. The SRAMs, the memories' write-data and read-word registers and the
 sign registers now have clock gates (section Clock gates).
 

@@ -277,3 +277,53 @@ estimates unless the row says sign-off; area is standard-cell area without the m
      - 
      - 
      - `flat-timing <flat-timing.rst>`_
+   * - power-0
+     - both
+     - make signoff of commit 3b50626 in the working build: the release layout rebuilt, whole sign-off runs, own checks
+     - partition +2.4; top +19.8 (sign-off)
+     - 
+     - partition +6.3; top +10.1 (sign-off)
+     - 
+     - partition SIGNOFF PASS, top OPEN on IR (tool); the flat IR check's planted-fault test failed
+     - partition 11,317; top 5,910
+     - `power <power.rst>`_
+   * - power-1
+     - both
+     - clock gates, SRAM gates hung beside a leaf; partition signed off for slack and power only
+     - partition -0.04; top -62.1 at global route
+     - 
+     - partition +4.1
+     - 
+     - partition 0 router violations; partition power 76.5 mW
+     - partition 11,050
+     - `power <power.rst>`_
+   * - power-2
+     - both
+     - clock gates as sinks of the register trees
+     - partition +7.7; top +17.7
+     - 0
+     - partition +0.5; top +9.8
+     - 
+     - 0 router violations at both levels; sign-off slew failed on 2 partition nets
+     - partition 11,091
+     - `power <power.rst>`_
+   * - power-5
+     - rach_part
+     - slew repair inside the ECO's marker rounds
+     - 
+     - 
+     - 
+     - 
+     - 3 shorts after the fifth round; the stage's extraction stopped
+     - 
+     - `power <power.rst>`_
+   * - power-6
+     - both
+     - power-3's ECO and final stage again (commit d27761c); whole sign-off run of the partition, groups of the top
+     - partition +9.2 (sign-off); top +13.6
+     - 0
+     - partition +1.5 (sign-off); top +10.1
+     - 
+     - 0 router violations; partition DRC and LVS clean, one slew pin over; partition 77.4 mW, block 366.0 mW
+     - partition 11,091
+     - `power <power.rst>`_

@@ -11,14 +11,28 @@ register port and the clock H-tree.
 
 The picture is the routed top of run signoff-3 (top-route-8, `make doc/layout.png`).
 
-**This design is not signed off.** Release 1.0 is commit c9126b9 with one listed miss ([runs/release-1.0.rst](runs/release-1.0.rst)):
-under the release bars the partition gave SIGNOFF PASS and the top SIGNOFF FAIL on its IR group alone. A clean
-`make signoff` of that commit (run signoff-3) rebuilt both levels to GDS and ran the sign-off command (`signoff`,
-the project's sign-off) on each. The partition gave SIGNOFF PASS.
-The top gave SIGNOFF OPEN with 28 groups passed and one open: its static IR drop, which the command judges by
-putting each partition's whole power at the partition's center (a 'tool:' row in
-[signoff/pending](signoff/pending)). The project's flat IR check, which draws each partition's current over its
-own grid, stands in and passes. Every own check of `make signoff` passed.
+**This design is not signed off.** Release 1.0 is commit c9126b9 with one listed miss
+([runs/release-1.0.rst](runs/release-1.0.rst)): under the release bars the partition gave SIGNOFF PASS and the top
+SIGNOFF FAIL on its IR group alone, which the command judges by putting each partition's whole power at the
+partition's center (a 'tool:' row in [signoff/pending](signoff/pending)). The project's flat IR check, which draws
+each partition's current over its own grid, stands in and passes.
+
+Release 1.1, the power recovery, is not made yet. Clock gates in front of the twenty SRAMs, on the memories'
+write-data and read-word registers and on the sign registers (commit b469196, with every gate a sink of its
+level's register tree) cut the partition's power on the bench's workload from 98.3 mW to 77.4 mW and the block's
+from 461.6 mW to 366.0 mW at the typical corner (run power-6, [runs/power.rst](runs/power.rst)), against targets of
+88.5 and 415 mW. The partition's layout of that run misses the slew limit on one net (322 ps against 320 ps at SS),
+which the ECO's reroute lengthens through the channel mouths, and two ways of repairing it on the routed block did
+not close (runs/power.rst). The release run waits for that repair.
+
+| Release | Commit | What changed | Partition | Top |
+|---|---|---|---|---|
+| 1.0 | c9126b9 | first hand-off | SIGNOFF PASS | SIGNOFF FAIL on ir alone ('tool:' row) |
+| 1.1 | not made | clock gates for power | SIGNOFF FAIL on one slew pin (and the record of 1.0's figures) in run power-6 | slack, electrical, clocks and power pass in power-6; no whole run yet |
+
+Release 1.0 is rebuilt from its own commit: `git checkout c9126b9`, then `make signoff SIGNOFF_ARGS=--record
+SIGNOFF_JOBS=8` from an empty build/ (that commit's `make signoff` takes no run name), then `signoff run
+signoff/NAME.toml --release -j 8` at each level into a folder of its own.
 
 ## Targets and results
 
@@ -63,6 +77,7 @@ estimate.
 | Scan | 36 chains, every register | 36 chains, 8 of 1,676 or 1,677 per partition, 2,810 x 3 and 89 at the top, 592 bits each shifted without error | make scan-part scan-top |
 | Partition cells (plan 68,000) | 1.5 times 136,000 | 56,150 synthesized, 66,576 placed | partition run |
 | Top cells (plan 30,000) | 1.5 times 60,000 | 30,236 synthesized, 37,449 placed | top run |
+| Power on the workload, typical corner (release 1.1 target) | partition at most 88.5 mW, block at most 415 mW | 98.3 and 461.6 mW in release 1.0; 77.4 and 366.0 mW with the clock gates (run power-6), 21% less | partition run, top run |
 
 ## What is closed and what is open
 
@@ -75,9 +90,16 @@ session of its own; the scripted H-tree; 36 scan chains that hold every register
 all of them; flat timing across both levels in both modes at every corner; the flat IR check of the assembled
 block; the hand-off folder with its manifest (`make handoff`); equivalence, the scan shift simulations, the
 floorplan check, the four-state check, the route gate and the planted-fault tests in CI, with both levels built
-through detailed routing.
+through detailed routing. Since release 1.0: the fixed planted-fault test of the flat IR check (it expects the
+partition's VSS cut off, as the specification's section Power explains), a hand-off manifest written before the
+sign-off runs with the run named, flat timing's skew and insertion over the twenty SRAM clock pins as well, the
+power table by unit and kind (`make power-units`, in `make signoff`), and the clock gates of the RTL with the
+bench, coverage and mutants passing on them at both levels.
 
 Open (in signoff/pending):
+
+- release 1.1: the clock gates meet the power targets, but the partition's routed layout misses the slew limit on
+  one net (322 ps against 320 ps at SS, run power-6), and the top's whole sign-off run of that layout has not been run.
 
 - the top's static IR drop as the command judges it: 2.80% and 3.68% at the partitions' centers, where the command
   puts each partition's whole power. The flat IR check reads 1.29% and 1.51% for the top's share and 1.62% for the
