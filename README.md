@@ -36,10 +36,11 @@ signoff/NAME.toml --release -j 8` at each level into a folder of its own.
 
 ## Targets and results
 
-Figures come from run signoff-3 ([runs/signoff-3.rst](runs/signoff-3.rst)): the partition's layout part-route-7
-and the top's layout top-route-8, built by the committed scripts of commit c9126b9 from an empty build/, with the
-RTL frozen at commit 7ab07ee and its one change after the freeze (commit c2c08a1). Later commits change documents,
-comments, the wording of two hand-off messages, CI tests and the text of the pending row only. "Partition run" and "top run" are the whole sign-off runs,
+Figures come from run signoff-3 ([runs/signoff-3.rst](runs/signoff-3.rst)), release 1.0's build: the partition's
+layout part-route-7 and the top's layout top-route-8, built by the committed scripts of commit c9126b9 from an
+empty build/, with the RTL frozen at commit 7ab07ee and its one change after the freeze then (commit c2c08a1).
+Main has since gained the clock gates, a second RTL change after the freeze, whose figures stand in the power row
+below and in runs/power.rst (run power-6). "Partition run" and "top run" are the whole sign-off runs,
 "flat timing" is `make flat-timing` on both levels' netlists with the sign-off runs' parasitics, and "flat IR" is
 `make ir-flat`. Every figure that rests on the SRAM, whose kit view is typical only (derated by 10%), is an
 estimate.
@@ -83,7 +84,7 @@ estimate.
 
 Closed: the specification, interface, integration notes and review table (doc/); the reference model and its
 generated cases; the RTL of both levels, frozen at commit 7ab07ee with the outline in the specification (section RTL
-freeze) and one change after it; the bench with twelve runs, including a check of when each search or skip starts,
+freeze) and two changes after it; the bench with twelve runs, including a check of when each search or skip starts,
 mutants and coverage; constraints for both modes at both levels; both levels placed, routed with no router DRC
 violation and streamed to GDS; the partition signed off (SIGNOFF PASS); partition views per corner, each in a
 session of its own; the scripted H-tree; 36 scan chains that hold every register, with a shift simulation through
