@@ -847,8 +847,8 @@ staging register and the engines already stop between searches behind the datapa
 they load in almost every cycle.
 
 With the gates (run power-6, the same outline and workload) a memory's clock runs in 18% of the cycles, its
-read-word register in 4% and its write-data register in 5%, and the sign registers in 0.2%. The partition draws
-77.4 mW, 21% less, and the block 366.0 (461.6 before) mW:
+read-word register's in 9% and its write-data register's in 10%, and the sign registers' in 0.4%. The partition
+draws 77.4 mW, 21% less, and the block 366.0 mW against 461.6 mW:
 
 .. list-table::
    :header-rows: 1
