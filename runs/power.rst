@@ -105,7 +105,8 @@ power,ir``) passed slack (48 items), electrical (13) and clocks (16), and power:
 against 461.6 mW (21% less, the target was 415 mW). The flat IR check on these power tables passes with margin to
 spare (block 1.08% VDD and 1.22% VSS, top's share 0.83% and 1.05%, partition's 0.56% and 0.59%), as do its
 planted-fault test and ``make targets`` (hold buffers 2.16% of the block's cell area, SLVT 14.5% of its cells,
-partition utilization 61.9%). The top's DRC and IR groups had not ended when this record was written.
+partition utilization 61.9%). The command's own IR group of the top read 2.20% on VDD and 2.90% on VSS at the partitions' centers (1.0: 2.80% and
+3.68%), still the 'tool:' row. The top's DRC group had not ended when this record was written.
 
 Flat timing on power-6's netlists with the flow's parasitics (``make flat-timing``) passed every item in both
 modes at SS, TT and FF: setup +7.7 ps at SS, hold +10.1 ps at FF, cross-spine setup +39.9 ps, insertion 412.1 ps
