@@ -307,9 +307,29 @@ estimates unless the row says sign-off; area is standard-cell area without the m
      - 0 router violations at both levels; sign-off slew failed on 2 partition nets
      - partition 11,091
      - `power <power.rst>`_
+   * - power-3
+     - both
+     - final stage swaps slew drivers to SLVT on its extraction (8 threads)
+     - partition +7.7; top +13.6
+     - 0
+     - partition +0.5; top +10.1
+     - 
+     - 0 router violations; sign-off slew still over on one partition net (322 ps); flat timing passed
+     - partition 11,091
+     - `power <power.rst>`_
+   * - power-4
+     - rach_part
+     - final stage also repairs slew and routes again
+     - -47.0
+     - -47.0
+     - +0.5
+     - 
+     - router closed after 28 minutes; a read-word path missed setup
+     - partition 11,091
+     - `power <power.rst>`_
    * - power-5
      - rach_part
-     - slew repair inside the ECO's marker rounds
+     - slew repair inside the ECO's marker rounds (also the first release clone run, stopped when its ECO failed)
      - 
      - 
      - 
