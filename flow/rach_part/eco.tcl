@@ -67,40 +67,8 @@ detailed_placement
 lock_unchanged_cells $before PLACED
 
 # REROUTE
-# Nets of new, resized or moved cells lose their wires and are routed again.
-set touched [touched_nets $before]
-puts "eco: [llength $touched] nets changed and routed again"
-foreach net $touched {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-global_route -end_incremental
-detailed_route -output_drc $build_dir/reports/eco_drc.rpt
-
-# The incremental route can stop with a few markers at the channel mouths. The nets that a marker names
-# lose their wires and the router goes on from the rest, up to three more times.
-proc marker_nets {report} {
-  set names [lsort -unique [regexp -all -inline {net:\S+} [read_text $report]]]
-  return [lmap name $names {string range $name 4 end}]
-}
-for {set round 1} {$round <= 3} {incr round} {
-  set names [marker_nets $build_dir/reports/eco_drc.rpt]
-  if {[llength $names] == 0} {
-    break
-  }
-  puts "eco: round $round routes [llength $names] nets again: [join $names { }]"
-  global_route -start_incremental
-  foreach name $names {
-    set net [$block findNet [string map {\\ {}} $name]]
-    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  global_route -end_incremental
-  detailed_route -output_drc $build_dir/reports/eco_drc.rpt
-}
+# Nets of new, resized or moved cells are routed again, with rounds for the nets that markers name.
+reroute_touched $before $build_dir/reports/eco_drc.rpt
 
 filler_placement $filler_cells
 global_connect

@@ -15,12 +15,34 @@ repair_timing -setup -sequence vt_swap
 
 # SLEW ON EXTRACTED WIRES
 # A net that the reroute has lengthened can come out over the kit's 320 ps slew limit. Its driver goes to SLVT
-# if the net is within a tenth of the limit. The scan enable's tree is checked too, so scan_en is left free.
+# if the net is within a tenth of the limit. A buffer or inverter that is SLVT already and still drives a net
+# that close gets a larger size instead: only those cells are legalized, with every other cell locked, and
+# only their nets are routed again, so no path but theirs changes. The scan enable's tree is checked too, so
+# scan_en is left free.
 unset_case_analysis [get_ports scan_en]
 set_max_transition 288 [current_design]
 swap_slew_drivers
+set upsizes [slew_upsizes]
 set_max_transition 320 [current_design]
 set_case_analysis 0 [get_ports scan_en]
+puts "slew: [llength $upsizes] drivers to a larger size"
+if {[llength $upsizes] > 0} {
+  set_routing_layers -signal $min_layer-$max_layer -clock M4-$max_layer
+  set before [layout_snapshot]
+  remove_fillers
+  global_route -start_incremental
+  foreach upsize $upsizes {
+    lassign $upsize driver master_name
+    puts "slew: [$driver getName] [[$driver getMaster] getName] -> $master_name"
+    $driver swapMaster [[ord::get_db] findMaster $master_name]
+  }
+  lock_unchanged_cells $before LOCKED
+  detailed_placement
+  lock_unchanged_cells $before PLACED
+  reroute_touched $before $build_dir/reports/final_route_drc.rpt
+  filler_placement $filler_cells
+  global_connect
+}
 
 # CHECKS
 check_placement
