@@ -1,28 +1,28 @@
 name,figure,value
 rach_part,bench_window_cycles,533
-rach_part,cell_area_um2,11316.8
+rach_part,cell_area_um2,11093
 rach_part,core_area_um2,27146.6
 rach_part,die_area_um2,28589.2
 rach_part,excepted_endpoints,0
 rach_part,exceptions,2
-rach_part,hold_slack_ns,0.006314
+rach_part,hold_slack_ns,0.001648
 rach_part,period_ns,0.68
-rach_part,power_mw,98.3145
-rach_part,setup_slack_ns,0.002376
-rach_part,synth_cells,56150
-rach_part,timed_endpoints,55084
-rach_part,wire_length_um,584801
+rach_part,power_mw,77.3589
+rach_part,setup_slack_ns,0.00914
+rach_part,synth_cells,57309
+rach_part,timed_endpoints,55126
+rach_part,wire_length_um,558786
 rach_top,bench_window_cycles,533
-rach_top,cell_area_um2,5910.11
+rach_top,cell_area_um2,5936.26
 rach_top,core_area_um2,110630
 rach_top,die_area_um2,202983
 rach_top,excepted_endpoints,842
 rach_top,exceptions,26
-rach_top,hold_slack_ns,0.010108
+rach_top,hold_slack_ns,0.00962
 rach_top,max_delays_ns,10.68
 rach_top,period_ns,0.68
-rach_top,power_mw,461.566
-rach_top,setup_slack_ns,0.019796
-rach_top,synth_cells,30236
-rach_top,timed_endpoints,38410
-rach_top,wire_length_um,462700
+rach_top,power_mw,366.235
+rach_top,setup_slack_ns,0.009461
+rach_top,synth_cells,30103
+rach_top,timed_endpoints,38418
+rach_top,wire_length_um,464268
