@@ -7,10 +7,10 @@ the spine, and the descriptor, result, register and scan ports sit on the west e
 formats and the registers are given in the Pinfish-RACH interface specification, and the design behind them in the
 Pinfish-RACH specification.
 
-The figures below come from the run of record, signoff-3, a clean ``make signoff`` run of commit c9126b9. It rebuilt
-the partition (part-route-7) and the top (top-route-8) from the committed scripts, ran the sign-off command on each
-level, ran flat timing and the flat IR check on the sign-off runs' files, and wrote the hand-off views from the same
-two layouts.
+The figures below come from the run of record of release 1.1, signoff-4, a clean ``make signoff`` run of commit
+a580145. It rebuilt the partition and the top from the committed scripts, wrote the hand-off views from the two
+layouts, ran the sign-off command on each level, and ran flat timing and the flat IR check on the sign-off runs'
+files.
 
 Outline and notch
 -----------------
@@ -26,11 +26,11 @@ Pinfish-RACH specification, sections Floorplan and RTL freeze).
    :header-rows: 1
 
    * - Item
-     - As built in top-route-8
-   * - partition (each of four, part-route-7)
+     - As built in signoff-4
+   * - partition (each of four)
      - 173.016 x 165.240 um
    * - bounding box
-     - 394.848 x 514.080 um (202,984 um2)
+     - 394.848 x 514.080 um (202,983 um2)
    * - notch, from its south-west corner to the box's north-east corner
      - 177.660 x 153.360 um from (217.188, 360.720)
    * - block area without the notch
@@ -65,7 +65,7 @@ south end of its window at four M4 tracks.
    * - Ports
      - Edge, layer
      - Pitch
-     - Place in top-route-8 (um)
+     - Place in signoff-4 (um)
    * - ``ant0_*``, ``ant1_*``, ``rst_n`` (263 pins)
      - south, M5
      - 0.288 um (every sixth track)
@@ -111,7 +111,7 @@ M9 straps only, since M1 to M9 are closed elsewhere in the LEF.
      - Direction
      - Width
      - Pitch of each net
-     - Place in top-route-8
+     - Place in signoff-4
    * - M9 (supply pins)
      - north to south
      - 2 um
@@ -145,14 +145,14 @@ landing raises the drop.
      - Figure
      - Source
    * - block power
-     - 461.6 mW
-     - signoff-3, top
+     - 366.2 mW
+     - signoff-4, top
    * - partition power, each of four
-     - 98.3 mW
-     - signoff-3, partition
+     - 77.4 mW
+     - signoff-4, partition
    * - top cells and SRAMs
-     - 68.3 mW
-     - flat IR check in signoff-3
+     - 56.8 mW
+     - flat IR check in signoff-4
    * - each SRAM, added to its own view's power
      - 6 mW
      - the Pinfish-RACH specification, section Power
@@ -170,25 +170,25 @@ block's drop between the two levels.
      - Limit
      - Run
    * - block, both levels
-     - 1.62%
-     - 1.62%
+     - 1.08%
+     - 1.22%
      - 3%
-     - flat IR check in signoff-3
+     - flat IR check in signoff-4
    * - top's share
-     - 1.29%
-     - 1.51%
+     - 1.02%
+     - 1.14%
      - 2%
-     - flat IR check in signoff-3
+     - flat IR check in signoff-4
    * - partitions' share
-     - 0.86%
-     - 0.76%
+     - 0.56%
+     - 0.59%
      - 1%
-     - flat IR check in signoff-3
+     - flat IR check in signoff-4
    * - partition on its own pins
-     - 0.81%
-     - 0.63%
+     - 0.48%
+     - 0.48%
      - 1%
-     - signoff-3, partition
+     - signoff-4, partition
 
 The sign-off command's own IR check of the top reads higher, because it puts each partition's power on a few nodes
 at its center. That is a limit of the check (see Open items).
@@ -214,28 +214,28 @@ double width.
      - Top's tap (ps)
      - Tap spread (ps)
    * - SS
-     - 110.0
-     - 110.0
-     - 112.3
+     - 109.7
+     - 109.6
      - 112.2
-     - 105.0
-     - 7.2
+     - 112.0
+     - 105.1
+     - 7.1
    * - TT
-     - 88.4
-     - 88.4
-     - 90.8
+     - 88.1
+     - 88.0
      - 90.7
-     - 84.9
-     - 5.9
+     - 90.6
+     - 85.0
+     - 5.7
    * - FF
-     - 77.1
-     - 77.0
-     - 79.7
+     - 76.7
+     - 76.6
      - 79.6
+     - 79.4
      - 74.4
-     - 5.3
+     - 5.1
 
-The taps and their spread come from flat timing on the parasitics of signoff-3 (spread at most 15 ps).
+The taps and their spread come from flat timing on the parasitics of signoff-4 (spread at most 15 ps).
 
 The port budgets count from the mean clock arrival at the block's registers, so the SoC must balance the clock of
 the registers that face the block's ports against that mean, measured from the block's ``clk`` pin. The block's
@@ -248,30 +248,32 @@ builder.
    * - Corner
      - Mean arrival at the top's registers (ps)
      - Early and late mean (ps)
-     - Latest register over both levels (ps)
+     - Latest clock pin over both levels (ps)
      - Skew over both levels (ps)
    * - SS
-     - 363.84
-     - 337.54 and 390.13
-     - 408.9
-     - 36.5
+     - 374.16
+     - 347.78 and 400.53
+     - 414.7
+     - 26.5
    * - TT
-     - 286.26
-     - 266.25 and 306.28
-     - 323.8
-     - 30.4
+     - 293.63
+     - 273.59 and 313.68
+     - 325.2
+     - 19.5
    * - FF
-     - 245.54
-     - 228.83 and 262.25
-     - 279.7
-     - 29.0
+     - 251.34
+     - 234.58 and 268.10
+     - 279.5
+     - 16.8
 
-The means are those of the hand-off views, which the plain constraints take. The latest register and the skew come
-from flat timing in signoff-3 (limits 646 ps and 120 ps). Flat timing also puts every port register on ``clk``
-within 19.2 ps of the mean arrival over both levels at SS (limit 30 ps).
+The means are those of the hand-off views, which the plain constraints take. The latest clock pin and the skew come
+from flat timing in signoff-4 (limits 646 ps and 120 ps), over every register and the 20 SRAM clock pins of both
+levels. Each SRAM's clock passes a clock gate that is a sink of its level's register tree, and the skew with the
+SRAM clock pins equals that of the registers alone. Flat timing also puts every port register on ``clk`` within
+12.5 ps of the mean arrival over both levels at SS (limit 30 ps).
 
 ``reg_clk`` (5 ns, asynchronous to ``clk``) enters on M4 on the arm's west edge among the register pins and has a
-small tree of its own for 89 registers in the arm, with a mean arrival of 133.58 ps at SS (hand-off views). It needs
+small tree of its own for 89 registers in the arm, with a mean arrival of 160.36 ps at SS (hand-off views). It needs
 no balancing against ``clk``.
 
 Port timing
@@ -310,9 +312,9 @@ inside are bounded to 680 ps for skew and have no hold check, so the SoC's route
 
 The block's constraints in the hand-off views are plain SDC, with the budgets resolved to numbers for each corner.
 An input delay adds the late mean under ``-max`` and the early mean under ``-min``, and an output delay subtracts
-the early mean under ``-max`` and the late mean under ``-min``. At SS the stream inputs therefore read 660.13 ps and
-337.54 ps against the ideal ``clk`` edge at the pin, and ``antN_tready`` reads -67.54 ps and -390.13 ps (hand-off
-views of top-route-8). The sign-off constraints name a register near the mean instead, and on outputs the timer then
+the early mean under ``-max`` and the late mean under ``-min``. At SS the stream inputs therefore read 670.53 ps and
+347.78 ps against the ideal ``clk`` edge at the pin, and ``antN_tready`` reads -77.78 ps and -400.53 ps (hand-off
+views of signoff-4). The sign-off constraints name a register near the mean instead, and on outputs the timer then
 credits the clock path that it shares with the launching register. The plain constraints take no such credit,
 because the SoC's register shares no clock path inside the block, so they read tighter on outputs.
 
@@ -370,19 +372,19 @@ holds both at 0.
    * - 0 to 7
      - ``u_part_sw``
      - ``clk``
-     - 1,676 or 1,677
+     - 1,677
    * - 8 to 15
      - ``u_part_se``
      - ``clk``
-     - 1,676 or 1,677
+     - 1,677
    * - 16 to 23
      - ``u_part_nw``
      - ``clk``
-     - 1,676 or 1,677
+     - 1,677
    * - 24 to 31
      - ``u_part_ne``
      - ``clk``
-     - 1,676 or 1,677
+     - 1,677
    * - 32 to 34
      - top
      - ``clk``
@@ -392,7 +394,7 @@ holds both at 0.
      - ``reg_clk``
      - 89
 
-The lengths are those of the scan shift simulation in signoff-3 (``make scan-part scan-top``), which shifted
+The lengths are those of the scan shift simulation in signoff-4 (``make scan-part scan-top``), which shifted
 592 bits through every chain at both levels without error. The kit's scan flop has only an inverted
 output, so a chain may invert its data, and the test patterns must follow each chain's polarity in the netlist. In
 shift mode every scan port has 2 ns of the 10 ns cycle outside the block.
@@ -404,9 +406,8 @@ Views
 ``MANIFEST.rst`` beside them, with the commit and the run that made each file. It never starts a flow stage.
 ``make signoff SIGNOFF_RUN=NAME`` collects the views as soon as both layouts are built, before either sign-off run
 can record its figures in the checkout, and in that step the manifest refuses a tree that differs from its commit
-or a run without a name. Release 1.0's manifest (signoff-3) named no run and gave its commit as ``c9126b9-dirty``,
-because the views were then collected after the recording runs. The views are those of part-route-7 and
-top-route-8.
+or a run without a name. Release 1.1's manifest gives commit a580145 with a clean working tree and names signoff-4
+as the run of both layouts, from which every view comes.
 
 .. list-table::
    :header-rows: 1
@@ -453,51 +454,51 @@ parasitics under each of its four instances. The block's own views serve timing 
 Sign-off results
 ----------------
 
-In signoff-3 the sign-off command ran on each level, and the project's flat timing ran across both levels on the
+In signoff-4 the sign-off command ran on each level, and the project's flat timing ran across both levels on the
 sign-off runs' netlists and parasitics.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - Partition (signoff-3)
-     - Top (signoff-3)
+     - Partition (signoff-4)
+     - Top (signoff-4)
    * - verdict
-     - SIGNOFF PASS, 28 checks passed
+     - SIGNOFF PASS, 27 checks passed
      - SIGNOFF OPEN, 28 checks passed and the IR check open
    * - worst setup slack, SS
-     - +2.4 ps
-     - +19.8 ps
+     - +9.1 ps
+     - +9.5 ps
    * - worst hold slack, FF
-     - +6.3 ps
-     - +10.1 ps
+     - +1.6 ps
+     - +9.6 ps
    * - mean clock latency, SS
-     - 259 ps
-     - 367 ps
+     - 274 ps
+     - 378 ps
    * - clock skew
-     - 22 ps
      - 21 ps
+     - 16 ps
    * - port register skew, worst of both modes
-     - 13 ps
-     - 10.8 ps
+     - 13.6 ps
+     - 7.2 ps
 
 .. list-table::
    :header-rows: 1
 
-   * - Flat timing (signoff-3)
+   * - Flat timing (signoff-4)
      - Worst slack
      - Corner
    * - setup
-     - +5.5 ps
+     - +8.9 ps
      - SS
    * - hold
-     - +7.0 ps
+     - +9.6 ps
      - FF
    * - cross-spine neighbour add, setup
-     - +66.6 ps
+     - +45.6 ps
      - SS
    * - cross-spine neighbour add, hold
-     - +72.8 ps
+     - +70.0 ps
      - FF
 
 Flat timing passes in both modes at every corner.
@@ -518,14 +519,14 @@ Open items
 ----------
 
 The block is not signed off, because the top's IR check in the sign-off command stays open. Every other check of
-both levels passes in signoff-3, and so does the flat IR check.
+both levels passes in signoff-4, and so does the flat IR check.
 
-* The top's static IR drop as the sign-off command judges it reads 2.80% VDD and 3.68% VSS against the top's 2%
-  (signoff-3). The command puts each partition's whole power on the partition's pin nodes along its center line,
+* The top's static IR drop as the sign-off command judges it reads 2.20% VDD and 2.90% VSS against the top's 2%
+  (signoff-4). The command puts each partition's whole power on the partition's pin nodes along its center line,
   while a partition draws its current over its whole area through its M5 straps. The row is therefore recorded as a
-  limit of the command, and the flat IR check stands in for it (see Power). That check solves in the layout tool,
-  and OpenROAD's solver, which reads more, also passes on the same files (1.88% for the block and 1.72% for the
-  top's share on VSS, run signoff-3).
+  limit of the command, and the flat IR check stands in for it (see Power). That check solves in the layout tool.
+  OpenROAD's solver, which reads more, passed on the files of signoff-3 (1.88% for the block and 1.72% for the
+  top's share on VSS) and was not run on those of signoff-4.
 
-Release 1.0 is the build of signoff-3 under the sign-off command's release bars (run release-1.0). The partition
-passes them. The top fails them on this IR row alone, so the block is released with that one listed miss.
+Release 1.1 is the build of signoff-4. The partition signs off, and the top is open on this IR row alone, so the block
+is released with that one listed miss.
