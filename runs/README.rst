@@ -347,3 +347,25 @@ estimates unless the row says sign-off; area is standard-cell area without the m
      - 0 router violations; partition DRC and LVS clean, one slew pin over; partition 77.4 mW, block 366.0 mW
      - partition 11,091
      - `power <power.rst>`_
+   * - power-7
+     - rach_part
+     - final stage of commit 6dbd4ee on power-6's ECO database: SLVT slew drivers resized, their nets routed again
+       (6 threads)
+     - +7.7
+     - 0
+     - +0.5
+     - 
+     - 0 router violations after 8 minutes; no pin over 288 ps at SS
+     - partition 11,093
+     - `power <power.rst>`_
+   * - signoff-4
+     - both
+     - clean make signoff of commit a580145: both levels rebuilt, whole sign-off runs, own checks, hand-off
+     - partition +9.1; top +9.5; flat +8.9
+     - 
+     - partition +1.6; top +9.6; flat +9.6
+     - 
+     - partition and top: 0 router violations, DRC clean; partition SIGNOFF PASS, top OPEN on IR (tool);
+       partition 77.4 mW, block 366.2 mW
+     - partition 11,093; top 5,936
+     - `signoff-4 <signoff-4.rst>`_

@@ -34,7 +34,8 @@ Each SRAM's clock is gated with its chip enable, and each memory's write-data an
 sign registers have gates of their own (commit b469196, the specification's sections Clock gates and RTL
 freeze). Every gate's clock pin is a sink of its level's register tree (commit db5ed0b), and the partition's
 final stage swaps the drivers of nets near the slew limit to SLVT once more on its own extraction (commit
-8a6fe2a).
+8a6fe2a) and gives a buffer or inverter that is SLVT already a larger size, routing only its nets again (commit
+6dbd4ee).
 
 Trials
 ------
@@ -79,6 +80,14 @@ partition layout.
    * - power-6 (8 threads)
      - the ECO and final stage of power-3 again (commit d27761c)
      - the same layout as power-3; sign-off's whole partition run below, and groups of the top
+   * - power-7 (6 threads)
+     - the final stage of commit 6dbd4ee alone on power-6's ECO database: a buffer or inverter that is SLVT
+       already and still drives a net within a tenth of the slew limit goes to the smallest SLVT size of at least
+       twice its drive; only those cells are legalized, with every other cell locked, and only their nets are
+       routed again, through the ECO's marker rounds
+     - three drivers resized (load_slew35317 and load_slew35318 BUFx2 to BUFx4, load_slew35310 BUFx3 to BUFx6f),
+       six nets routed again with no marker left after 8 minutes, no pin over 288 ps at SS; the flow's setup
+       figure +7.7 ps as before. The release run signoff-4 repeated the same three resizings from an empty build
 
 Result (run power-6)
 --------------------
@@ -113,5 +122,16 @@ modes at SS, TT and FF: setup +7.7 ps at SS, hold +10.1 ps at FF, cross-spine se
 and skew 23.1 ps over the registers and the twenty SRAM clock pins, tap spread 7.2 ps.
 
 Not run on power-6: a whole sign-off run of the top, flat timing on the sign-off runs' parasitics, the scan shift
-and equivalence steps of ``make signoff`` (CI ran both on the same commit's flow and passed), and the release run.
+and equivalence steps of ``make signoff`` (CI ran both on the same commit's flow and passed). The release run
+signoff-4 below ran them all.
 
+
+Release run (signoff-4)
+-----------------------
+
+The clean ``make signoff`` of commit a580145 (runs/signoff-4.rst) built the same partition as power-6 up to its
+ECO, and its final stage resized the same three drivers as power-7. The partition gave SIGNOFF PASS at 77.36 mW,
+the same figure as power-6 and the same table by unit to 0.01 mW (the specification's section Power), with setup
++9.1 ps at SS and hold +1.6 ps at FF. The top's run gave 366.2 mW for the block, its own cells 56.8 mW, and
+SIGNOFF OPEN on the 'tool:' IR row alone (2.20% and 2.90%). Flat timing on the sign-off parasitics, the flat IR
+check (block 1.08% and 1.22%), the targets, the scan shift simulations and equivalence passed on it.
