@@ -5,7 +5,7 @@ The architecture plan was reviewed before any design work by reviewers who had n
 requirements and the plan. They worked concrete cases through it and reported the faults they could show. The plan
 was then fixed. A second review of the settled interfaces found five more cases (rows A to E), and a review of the
 layouts of the first whole sign-off runs found four more (rows F to I). The trial layouts of the clock gates added
-for power showed one more (row J). The specification and the interface specification carry every fix below.
+for power showed two more (rows J and K). The specification and the interface specification carry every fix below.
 
 The last column names the testbench run (``+test=NAME``), the reference model self-check (``model/test_model.py``)
 or the layout run that covers the case. Pass or fail of each run is recorded with the runs, not here.
@@ -191,3 +191,15 @@ or the layout run that covers the case. Pass or fail of each run is recorded wit
        places it so that the registers or the macro behind it meet the tree's latency.
      - The trial layouts of the clock gate change (SRAM pins at 275 to 282 ps against registers at 268 to 288 ps in
        the partition at SS), and flat timing's skew and insertion, which count the twenty SRAM clock pins.
+   * - K
+     - The ECO's reroute can lengthen a repair buffer's net through the channel mouths after every repair has
+       run: with the clock gates, two nets of 32 fF from BUFx2 repair buffers read 371 and 362 ps against 320 ps,
+       and after the final stage had swapped their drivers to SLVT one still read 322 ps. Repairing slew again
+       with buffers on the routed block slowed a read-word path by 47 ps, and repairing inside the ECO's marker
+       rounds brought new nets near the limit in every round.
+     - serious
+     - The final stage swaps the drivers of nets within a tenth of the limit to SLVT and gives a buffer or
+       inverter that is SLVT already the smallest size of at least twice its drive. Only those cells move, with
+       every other cell locked, and only their nets are routed again.
+     - Trial power-7 and the partition run of signoff-4 (three drivers resized, electrical group at SS, TT and FF
+       in both modes).

@@ -846,9 +846,10 @@ write-data and read-word registers and the sign registers have gates of their ow
 staging register and the engines already stop between searches behind the datapath gate, and within a search
 they load in almost every cycle.
 
-With the gates (run power-6, the same outline and workload) a memory's clock runs in 18% of the cycles, its
-read-word register's in 9% and its write-data register's in 10%, and the sign registers' in 0.4%. The partition
-draws 77.4 mW, 21% less, and the block 366.0 mW against 461.6 mW:
+With the gates (run power-6, and release 1.1's run signoff-4, whose table is the same to 0.01 mW; the same outline
+and workload) a memory's clock runs in 18% of the cycles, its read-word register's in 9% and its write-data
+register's in 10%, and the sign registers' in 0.4%. The partition draws 77.4 mW, 21% less, and the block 366.2 mW
+against 461.6 mW (signoff-4):
 
 .. list-table::
    :header-rows: 1
@@ -898,7 +899,56 @@ draws 77.4 mW, 21% less, and the block 366.0 mW against 461.6 mW:
 
 The staging register and the engines, now almost three quarters of the partition's cell power, are untouched. At the
 top the energy store's four SRAMs fall from 16.47 to 4.73 mW of Liberty power, and the top's own power from 68.3
-to 56.6 mW.
+to 56.8 mW (run power-0 against signoff-4; the totals below are the top's cell power without the 24 mW taken for
+its SRAMs):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top unit
+     - Release 1.0 (mW)
+     - Release 1.1 (mW)
+   * - stream slices
+     - 3.74
+     - 3.91
+   * - resets
+     - 0.02
+     - 0.03
+   * - search control
+     - 0.19
+     - 0.19
+   * - chain pipes
+     - 5.51
+     - 5.54
+   * - energy store (with its four SRAMs)
+     - 18.83
+     - 7.12
+   * - noise mean
+     - 0.35
+     - 0.35
+   * - peak logic
+     - 1.99
+     - 1.98
+   * - CFAR
+     - 1.95
+     - 1.95
+   * - descriptor and result queues
+     - 3.82
+     - 3.85
+   * - register bridge and file
+     - 0.80
+     - 0.81
+   * - partition ties and scan links
+     - 0.00
+     - 0.01
+   * - clock tree
+     - 7.10
+     - 7.08
+   * - total of the cells
+     - 44.31
+     - 32.80
+
+The queues (2,246 flops that load in 0.07% of cycles) and the chain pipes are the next candidates for gates.
 
 Scan
 ----
@@ -988,7 +1038,7 @@ The outline is now derived from that routed figure. At 62% the partition needs a
 core on the site grid (0.054 um) and the row grid (0.27 um) is 168.696 x 160.92 um (27,146 um2), and with the 2.16 um margins a die of
 173.016 x 165.24 um (28,589 um2). The block follows from the top floorplan's own rule: two partitions and the
 40.176 um spine across the body with 4.32 um margins give 394.848 um, and 1.3 times that on the 2.16 um grid gives
-514.08 um (202,984 um2). The limits hold the die at most 28,600 um2 for the partition and 203,000 um2 for the
+514.08 um (202,983 um2). The limits hold the die at most 28,600 um2 for the partition and 203,000 um2 for the
 block, which is the outline at which the routed partition reads 62%. The 3.19 um of added partition width go to
 the two escape channels (21.6 um each), the 2.97 um of added height to the logic above the SRAM row.
 
@@ -1006,7 +1056,7 @@ the two escape channels (21.6 um each), the 2.97 um of added height to the logic
      - 27,146
    * - block die (bounding box)
      - 394.848 x 514.080
-     - 202,984
+     - 202,983
    * - notch (north-east)
      - 177.660 x 153.360
      - 27,246

@@ -135,7 +135,7 @@ Top on the grown partition
 ==========================
 
 Top-route-8 (flow of commit 766fd0c) places the partitions of part-route-7 (173.016 x 165.24 um). The floorplan
-script derives the block from them: a die of 394.848 x 514.080 um (202,984 um2, within the 203,000 um2 of the
+script derives the block from them: a die of 394.848 x 514.080 um (202,983 um2, within the 203,000 um2 of the
 limits), the arm from y = 360.72 um, the notch from x = 217.188 um and the spine from x = 177.336 to 217.512 um.
 The body's channels are 10.8, 9.72 and 9.72 um from south to north.
 
