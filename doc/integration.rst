@@ -528,5 +528,6 @@ both levels passes in signoff-4, and so does the flat IR check.
   OpenROAD's solver, which reads more, passed on the files of signoff-3 (1.88% for the block and 1.72% for the
   top's share on VSS) and was not run on those of signoff-4.
 
-Release 1.1 is the build of signoff-4. The partition signs off, and the top is open on this IR row alone, so the block
-is released with that one listed miss.
+Release 1.1 is the build of signoff-4. Under the release bars, which allow no open item, the partition gave SIGNOFF
+PASS and the top SIGNOFF FAIL on this IR row alone (runs/release-1.1.rst), so the block is released with that one
+listed miss.

@@ -369,3 +369,13 @@ estimates unless the row says sign-off; area is standard-cell area without the m
        partition 77.4 mW, block 366.2 mW
      - partition 11,093; top 5,936
      - `signoff-4 <signoff-4.rst>`_
+   * - release-1.1
+     - both
+     - the release bars on the build of signoff-4
+     - partition +9.1; top +9.5
+     - 
+     - partition +1.6; top +9.6
+     - 
+     - partition SIGNOFF PASS; top SIGNOFF FAIL on IR (the command's point loads, a 'tool:' row)
+     - 
+     - `release-1.1 <release-1.1.rst>`_

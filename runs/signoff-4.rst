@@ -27,7 +27,6 @@ Partition (``signoff run signoff/rach_part.toml -j 8 --record``, 26 minutes)
     PASS  size, design, placement, structure, grid, equiv, crossings, lvs, macros, bench, coverage, parasitics,
           electrical, slack, corners, routing, rtl, power, gatesim, drc, ir, mutants, exceptions, clocks,
           constrained, sdc, goals
-    N/A   lock         there is no ../shared/lock, so nothing was compared
     figures: power_mw=77.359 setup_slack_ns=0.00914 hold_slack_ns=0.001648 synth_cells=57309
              die_area_um2=28589 cell_area_um2=11093 utilisation_pct=61.94 ir_drop_pct=0.480
     SIGNOFF PASS rach_part: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
@@ -39,8 +38,8 @@ two survivors of release 1.0). DRC ran on 62 of the die's 306 windows and found 
 stock blocks also break. The register-level equivalence check notes 403 of 41,007 compare points on 20,000 random
 cycles, the squaring stage's cross products as before; the project's own equivalence step proves them.
 
-The lock group read nothing here, since the clone stood where no locked files were in reach. The release run of
-the same build (runs/release-1.1.rst) compared them and passed.
+The lock group was not applicable in this run (the command found no locked files beside the clone). The top's
+recording run and both release runs of the same build (runs/release-1.1.rst) compared them and passed.
 
 Top (``signoff run signoff/rach_top.toml -j 8 --record``, 54 minutes)
 ---------------------------------------------------------------------

@@ -9,76 +9,76 @@ register port and the clock H-tree.
 
 ![Routed top level: four partitions in mirrored pairs across the spine, the arm with four SRAMs, the notch at the north-east](doc/layout.png)
 
-The picture is the routed top of run signoff-3 (top-route-8, `make doc/layout.png`).
+The picture is the routed top of run signoff-4, release 1.1's build, drawn as `make doc/layout.png` draws it; the
+routed partition of the same run is doc/part_layout.png.
 
-**This design is not signed off.** Release 1.0 is commit c9126b9 with one listed miss
-([runs/release-1.0.rst](runs/release-1.0.rst)): under the release bars the partition gave SIGNOFF PASS and the top
+**This design is not signed off.** Release 1.1 is commit a580145, with the same one listed miss as release 1.0
+([runs/release-1.1.rst](runs/release-1.1.rst)): under the release bars the partition gave SIGNOFF PASS and the top
 SIGNOFF FAIL on its IR group alone, which the command judges by putting each partition's whole power at the
 partition's center (a 'tool:' row in [signoff/pending](signoff/pending)). The project's flat IR check, which draws
 each partition's current over its own grid, stands in and passes.
 
-Release 1.1, the power recovery, is not made yet. Clock gates in front of the twenty SRAMs, on the memories'
-write-data and read-word registers and on the sign registers (commit b469196, with every gate a sink of its
-level's register tree) cut the partition's power on the bench's workload from 98.3 mW to 77.4 mW and the block's
-from 461.6 mW to 366.0 mW at the typical corner (run power-6, [runs/power.rst](runs/power.rst)), against targets of
-88.5 and 415 mW. The partition's layout of that run misses the slew limit on one net (322 ps against 320 ps at SS),
-which the ECO's reroute lengthens through the channel mouths, and two ways of repairing it on the routed block did
-not close (runs/power.rst). The release run waits for that repair.
+Release 1.1 is the power recovery. Clock gates in front of the twenty SRAMs, on the memories' write-data and
+read-word registers and on the sign registers (commit b469196, with every gate a sink of its level's register
+tree) cut the partition's power on the bench's workload from 98.3 mW to 77.4 mW and the block's from 461.6 mW to
+366.2 mW at the typical corner, against targets of 88.5 and 415 mW (run signoff-4, [runs/power.rst](runs/power.rst),
+the specification's section Power). The partition's final stage gives a slew driver that is SLVT already a larger
+size and routes only its nets again (commit 6dbd4ee), which closed the one slew miss of the first layouts with the
+gates.
 
 | Release | Commit | What changed | Partition | Top |
 |---|---|---|---|---|
-| 1.0 | c9126b9 | first hand-off | SIGNOFF PASS | SIGNOFF FAIL on ir alone ('tool:' row) |
-| 1.1 | not made | clock gates for power | SIGNOFF FAIL on one slew pin (and the record of 1.0's figures) in run power-6 | slack, electrical, clocks and power pass in power-6; no whole run yet |
+| 1.0 | c9126b9 | first hand-off ([runs/release-1.0.rst](runs/release-1.0.rst)) | SIGNOFF PASS | SIGNOFF FAIL on ir alone ('tool:' row) |
+| 1.1 | a580145 | clock gates for power: partition 98.3 to 77.4 mW, block 461.6 to 366.2 mW ([runs/release-1.1.rst](runs/release-1.1.rst)) | SIGNOFF PASS | SIGNOFF FAIL on ir alone ('tool:' row) |
 
 Release 1.0 is rebuilt from its own commit: `git checkout c9126b9`, then `make signoff SIGNOFF_ARGS=--record
 SIGNOFF_JOBS=8` from an empty build/ (that commit's `make signoff` takes no run name), then `signoff run
-signoff/NAME.toml --release -j 8` at each level into a folder of its own.
+signoff/NAME.toml --release -j 8` at each level into a folder of its own. Release 1.1 is rebuilt the same way from
+commit a580145 with `make signoff SIGNOFF_RUN=NAME SIGNOFF_ARGS=--record SIGNOFF_JOBS=8`.
 
 ## Targets and results
 
-Figures come from run signoff-3 ([runs/signoff-3.rst](runs/signoff-3.rst)), release 1.0's build: the partition's
-layout part-route-7 and the top's layout top-route-8, built by the committed scripts of commit c9126b9 from an
-empty build/, with the RTL frozen at commit 7ab07ee and its one change after the freeze then (commit c2c08a1).
-Main has since gained the clock gates, a second RTL change after the freeze, whose figures stand in the power row
-below and in runs/power.rst (run power-6). "Partition run" and "top run" are the whole sign-off runs,
-"flat timing" is `make flat-timing` on both levels' netlists with the sign-off runs' parasitics, and "flat IR" is
-`make ir-flat`. Every figure that rests on the SRAM, whose kit view is typical only (derated by 10%), is an
+Figures come from run signoff-4 ([runs/signoff-4.rst](runs/signoff-4.rst)), release 1.1's build: both levels
+built by the committed scripts of commit a580145 from an empty build/, with the RTL frozen at commit 7ab07ee and its
+two changes after the freeze (commits c2c08a1 and b469196). "Partition run" and "top run" are the whole sign-off
+runs, "flat timing" is `make flat-timing` on both levels' netlists with the sign-off runs' parasitics, and "flat
+IR" is `make ir-flat`. Every figure that rests on the SRAM, whose kit view is typical only (derated by 10%), is an
 estimate.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Window time at six lag engines | at most 560 cycles | 533 cycles | bench `+test=workload`, both runs |
 | Bench, twelve runs | all pass | all pass on RTL and, in the gate simulation, on both levels' netlists from random starts | partition run, top run |
-| Mutants | the command's bars | partition 96.7% (control 90%), top 96.7% (control 95%) | partition run, top run |
-| Coverage | 90% of lines and branches | partition 97.7% and 94.9%, top 99.4% and 98.5% | partition run, top run |
-| Equivalence, final netlist against RTL | proved | proved at both levels by `make eq-part eq-top` (proof checked); the command's register-level check passes and notes 400 of 40,991 partition points by random cycles | partition run, top run, make signoff |
-| Partition setup at SS, 5% OCV | slack at least 0 | +2.4 ps | partition run |
-| Partition hold at FF | slack at least 0 | +6.3 ps | partition run |
-| Top setup at SS | slack at least 0 | +19.8 ps (by the partitions' views) | top run |
-| Top hold at FF | slack at least 0 | +10.1 ps | top run |
-| Flat setup and hold across both levels | slack at least 0 | +5.5 ps at SS, +7.0 ps at FF, both modes, every corner | flat timing |
-| Cross-spine neighbour add | slack at least 0 | +66.6 ps setup at SS, +72.8 ps hold at FF | flat timing |
+| Mutants | the command's bars | partition 100% (control 90%), top 96.7% (control 95%) | partition run, top run |
+| Coverage | 90% of lines and branches | partition 97.8% and 95.0%, top 99.4% and 98.5% | partition run, top run |
+| Equivalence, final netlist against RTL | proved | proved at both levels by `make eq-part eq-top` (proof checked); the command's register-level check passes and notes 403 of 41,007 partition points by random cycles | partition run, top run, make signoff |
+| Partition setup at SS, 5% OCV | slack at least 0 | +9.1 ps | partition run |
+| Partition hold at FF | slack at least 0 | +1.6 ps | partition run |
+| Top setup at SS | slack at least 0 | +9.5 ps (by the partitions' views) | top run |
+| Top hold at FF | slack at least 0 | +9.6 ps | top run |
+| Flat setup and hold across both levels | slack at least 0 | +8.9 ps at SS, +9.6 ps at FF, both modes, every corner | flat timing |
+| Cross-spine neighbour add | slack at least 0 | +45.6 ps setup at SS, +70.0 ps hold at FF | flat timing |
 | Slew, capacitance, fanout | Liberty's limits | clean at SS, TT and FF in both modes at both levels | partition run, top run |
-| Insertion delay over both levels | at most 646 ps | 408.9 ps at SS | flat timing |
-| Skew over both levels | at most 120 ps | 36.5 ps at SS | flat timing |
-| Tap-to-tap spread | at most 15 ps | 7.2 ps at SS | flat timing |
-| Port registers from the mean arrival | within 30 ps | 19.2 ps at SS | flat timing |
-| Static IR drop, block | 3% per rail | 1.62% VDD, 1.62% VSS | flat IR |
-| Static IR drop, partition's share | 1% | 0.86% VDD, 0.76% VSS (0.81% in the partition's own run) | flat IR, partition run |
-| Static IR drop, top's share | 2% | 1.29% VDD, 1.51% VSS; the command reads 2.80% and 3.68% at the partitions' centers (open, a limit of the command) | flat IR, top run |
+| Insertion delay over both levels | at most 646 ps | 414.7 ps at SS, registers and SRAM clock pins | flat timing |
+| Skew over both levels | at most 120 ps | 26.5 ps at SS, registers and SRAM clock pins | flat timing |
+| Tap-to-tap spread | at most 15 ps | 7.1 ps at SS | flat timing |
+| Port registers from the mean arrival | within 30 ps | 12.5 ps at SS | flat timing |
+| Static IR drop, block | 3% per rail | 1.08% VDD, 1.22% VSS | flat IR |
+| Static IR drop, partition's share | 1% | 0.56% VDD, 0.59% VSS (0.48% in the partition's own run) | flat IR, partition run |
+| Static IR drop, top's share | 2% | 1.02% VDD, 1.14% VSS; the command reads 2.20% and 2.90% at the partitions' centers (open, a limit of the command) | flat IR, top run |
 | DRC | no class beyond a stock block's | clean at both levels (partition 62 of 306 windows, top 416 of 2,080) | partition run, top run |
 | LVS | clean | clean at both levels | partition run, top run |
 | Router DRC | none | 0 at both levels | partition run, top run |
 | Partition die | at most 28,600 um2 | 173.016 x 165.24 um, 28,589 um2 | partition run |
-| Block die | at most 203,000 um2 | 394.848 x 514.080 um, 202,984 um2 | top run |
-| Partition utilization | 62% | 62.8% | partition run, make targets |
+| Block die | at most 203,000 um2 | 394.848 x 514.080 um, 202,983 um2 | top run |
+| Partition utilization | 62% | 61.9% | partition run, make targets |
 | Channels between partitions | at most 12 um | 9.72 to 10.8 um | make targets |
-| Hold buffers | under 7% of cell area | partition 1.7%, top 2.9%, block 1.8% | make targets |
-| SLVT share | at most 32% of cells | partition 23.6%, top 9.7%, block 21.9% | make targets |
-| Scan | 36 chains, every register | 36 chains, 8 of 1,676 or 1,677 per partition, 2,810 x 3 and 89 at the top, 592 bits each shifted without error | make scan-part scan-top |
-| Partition cells (plan 68,000) | 1.5 times 136,000 | 56,150 synthesized, 66,576 placed | partition run |
-| Top cells (plan 30,000) | 1.5 times 60,000 | 30,236 synthesized, 37,449 placed | top run |
-| Power on the workload, typical corner (release 1.1 target) | partition at most 88.5 mW, block at most 415 mW | 98.3 and 461.6 mW in release 1.0; 77.4 and 366.0 mW with the clock gates (run power-6), 21% less | partition run, top run |
+| Hold buffers | under 7% of cell area | partition 1.9%, top 3.6%, block 2.1% | make targets |
+| SLVT share | at most 32% of cells | partition 14.8%, top 11.5%, block 14.4% | make targets |
+| Scan | 36 chains, every register | 36 chains, 8 of 1,677 per partition, 2,810 x 3 and 89 at the top, 592 bits each shifted without error | make scan-part scan-top |
+| Partition cells (plan 68,000) | 1.5 times 136,000 | 57,309 synthesized, 66,689 placed | partition run |
+| Top cells (plan 30,000) | 1.5 times 60,000 | 30,103 synthesized, 37,856 placed | top run |
+| Power on the workload, typical corner (release 1.1 target) | partition at most 88.5 mW, block at most 415 mW | partition 77.4 mW (98.3 in release 1.0), block 366.2 mW (461.6), 21% less | partition run, top run |
 
 ## What is closed and what is open
 
@@ -94,21 +94,23 @@ floorplan check, the four-state check, the route gate and the planted-fault test
 through detailed routing. Since release 1.0: the fixed planted-fault test of the flat IR check (it expects the
 partition's VSS cut off, as the specification's section Power explains), a hand-off manifest written before the
 sign-off runs with the run named, flat timing's skew and insertion over the twenty SRAM clock pins as well, the
-power table by unit and kind (`make power-units`, in `make signoff`), and the clock gates of the RTL with the
-bench, coverage and mutants passing on them at both levels.
+power table by unit and kind (`make power-units`, in `make signoff`), the clock gates of the RTL with the
+bench, coverage and mutants passing on them at both levels, the final stage's resizing of slew drivers, and
+release 1.1 (runs/release-1.1.rst).
 
 Open (in signoff/pending):
 
-- release 1.1: the clock gates meet the power targets, but the partition's routed layout misses the slew limit on
-  one net (322 ps against 320 ps at SS, run power-6), and the top's whole sign-off run of that layout has not been run.
+- the top's static IR drop as the command judges it: 2.20% and 2.90% at the partitions' centers (release 1.1),
+  where the command puts each partition's whole power. The flat IR check reads 1.02% and 1.14% for the top's share
+  and 1.08% and 1.22% for the block. The row is a limit of the command ('tool:'), so the block is not signed off.
 
-- the top's static IR drop as the command judges it: 2.80% and 3.68% at the partitions' centers, where the command
-  puts each partition's whole power. The flat IR check reads 1.29% and 1.51% for the top's share and 1.62% for the
-  block. The row is a limit of the command ('tool:'), so the block is not signed off.
+Also open, outside the sign-off command: the partition's hold slack is +1.6 ps at FF in release 1.1 (release 1.0:
++6.3 ps); flat timing, which times the partitions inside the top, reads +9.6 ps. CI takes about 53 minutes, above
+its 30-minute aim, most of it the partition's ECO.
 
 Known weaknesses are listed in doc/design_review.rst, tb/README.rst and the run records. The flat IR check runs in
-the layout tool by default. OpenROAD's solver reads more on the same files (VSS top share 1.72% against 1.51%),
-and passes too (runs/signoff-3.rst). The H-tree's wires
+the layout tool by default. OpenROAD's solver read more on release 1.0's files (VSS top share 1.72% against 1.51%),
+and passed too (runs/signoff-3.rst); it was not run on release 1.1's. The H-tree's wires
 have double spacing but not double width, since the kit's M6 and M7 width table has no such entry. The hand-off
 SDC resolves the port budgets from a mean clock arrival and reads a little tighter than the sign-off form.
 
@@ -117,7 +119,7 @@ SDC resolves the port budgets from a mean clock arrival and reads a little tight
 ```
 make                 # both levels to GDS and the hand-off folder build/handoff with its MANIFEST.rst
 make ci              # the test command: what CI runs
-make signoff SIGNOFF_RUN=signoff-4   # every level to GDS, the hand-off folder, both sign-off runs, the own checks
+make signoff SIGNOFF_RUN=signoff-5   # every level to GDS, the hand-off folder, both sign-off runs, the own checks
 make flat-timing     # both levels flat, both modes, every corner (FLAT_SOURCE=signoff reads the sign-off runs' files)
 make targets         # the targets that the sign-off command does not measure
 make ir-flat         # static IR drop of the assembled block, split between the levels
