@@ -101,5 +101,5 @@ What failed or went unchecked
 - The flat IR check ran in the layout tool only; OpenROAD's solver was not run on this build.
 - A clean clone of the release commit passed CI (``.ci/run``) with an empty HOME in 53 minutes, while the recording
   run shared the machine; the 30-minute aim is not met.
-- The commits after a580145 add the recorded figures, the layout pictures and documents; none changes RTL,
-  constraints, scripts or flow.
+- The commits after a580145 add the recorded figures, the layout pictures and documents, and bring the text of
+  the top's IR row in signoff/pending to release 1.1's figures; none changes RTL, constraints, scripts or flow.
