@@ -104,9 +104,9 @@ Open (in signoff/pending):
   where the command puts each partition's whole power. The flat IR check reads 1.02% and 1.14% for the top's share
   and 1.08% and 1.22% for the block. The row is a limit of the command ('tool:'), so the block is not signed off.
 
-Also open, outside the sign-off command: the partition's hold slack is +1.6 ps at FF in release 1.1 (release 1.0:
-+6.3 ps); flat timing, which times the partitions inside the top, reads +9.6 ps. CI takes about 53 minutes, above
-its 30-minute aim, most of it the partition's ECO.
+Met but thin: the partition's hold slack is +1.6 ps at FF in release 1.1 (release 1.0: +6.3 ps); flat timing,
+which times the partitions inside the top, reads +9.6 ps. Not met: CI takes about 53 minutes, above its 30-minute
+aim, most of it the partition's ECO.
 
 Known weaknesses are listed in doc/design_review.rst, tb/README.rst and the run records. The flat IR check runs in
 the layout tool by default. OpenROAD's solver read more on release 1.0's files (VSS top share 1.72% against 1.51%),
