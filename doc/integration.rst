@@ -525,8 +525,8 @@ both levels passes in signoff-4, and so does the flat IR check.
   (signoff-4). The command puts each partition's whole power on the partition's pin nodes along its center line,
   while a partition draws its current over its whole area through its M5 straps. The row is therefore recorded as a
   limit of the command, and the flat IR check stands in for it (see Power). That check solves in the layout tool.
-  OpenROAD's solver, which reads more, passed on the files of signoff-3 (1.88% for the block and 1.72% for the
-  top's share on VSS) and was not run on those of signoff-4.
+  OpenROAD's solver, which reads more, passed on the files of signoff-4 too (1.39% for the block and 1.27% for
+  the top's share on VSS).
 
 Release 1.1 is the build of signoff-4. Under the release bars, which allow no open item, the partition gave SIGNOFF
 PASS and the top SIGNOFF FAIL on this IR row alone (runs/release-1.1.rst), so the block is released with that one

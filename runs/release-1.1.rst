@@ -98,7 +98,8 @@ What failed or went unchecked
 - The lock group of the partition's recording run was not applicable (the command found no locked files beside
   the clone); the top's recording run and both release runs compared them and passed.
 - DRC runs on a fifth of each die's windows, as the command draws them.
-- The flat IR check ran in the layout tool only; OpenROAD's solver was not run on this build.
+- The flat IR check ran in the layout tool within ``make signoff``; once more afterwards with OpenROAD's solver on
+  the same files it passed too (VSS 1.39% for the block, top's share 1.27%; runs/signoff-4.rst).
 - A clean clone of the release commit passed CI (``.ci/run``) with an empty HOME in 53 minutes, while the recording
   run shared the machine; the 30-minute aim is not met.
 - The commits after a580145 add the recorded figures, the layout pictures and documents, and bring the text of

@@ -104,5 +104,7 @@ Every step after the two runs passed.
 What was not run
 ----------------
 
-- The flat IR check ran in the layout tool only; OpenROAD's solver was not run on this build.
+- The flat IR check ran in the layout tool within the run. After the run, the same check ran once more on this
+  run's files with OpenROAD's solver (``IR_FLAT_TOOL`` set to OpenROAD with 8 threads, 32 minutes) and passed too:
+  VDD 1.07% for the block (top 0.96%, partition 0.48%), VSS 1.39% (top 1.27%, partition 0.48%).
 - DRC ran on a fifth of each die's windows, as the command draws them.

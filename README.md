@@ -109,8 +109,8 @@ which times the partitions inside the top, reads +9.6 ps. Not met: CI takes abou
 aim, most of it the partition's ECO.
 
 Known weaknesses are listed in doc/design_review.rst, tb/README.rst and the run records. The flat IR check runs in
-the layout tool by default. OpenROAD's solver read more on release 1.0's files (VSS top share 1.72% against 1.51%),
-and passed too (runs/signoff-3.rst); it was not run on release 1.1's. The H-tree's wires
+the layout tool by default. OpenROAD's solver reads more on the same files (release 1.1: VSS top share 1.27% against
+1.14%, block 1.39% against 1.22%) and passes too (runs/signoff-4.rst). The H-tree's wires
 have double spacing but not double width, since the kit's M6 and M7 width table has no such entry. The hand-off
 SDC resolves the port budgets from a mean clock arrival and reads a little tighter than the sign-off form.
 
