@@ -97,7 +97,8 @@ change_gate() {
 
 change_gate gate_eq "$netlist" rach_part "$sources" clk
 if [ -n "$top_netlist" ]; then
-  change_gate top_gate_eq "$top_netlist" rach_top "$top_sources" "clk reg_clk" EQ_GOLDEN_X=dont_care
+  change_gate top_gate_eq "$top_netlist" rach_top "$top_sources" "clk reg_clk" EQ_GOLDEN_X=dont_care \
+    "EQ_RESET=${TOP_EQ_RESET:-}" "EQ_RESET_CYCLES=${TOP_EQ_RESET_CYCLES:-1}"
 fi
 
 if [ "$result" -eq 0 ]; then

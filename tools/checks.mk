@@ -46,15 +46,24 @@ scan-top: $(TOP_CHECK_NETLIST) $(PART_CHECK_NETLIST)
 # The top's reference reads x at index 15 of the 15-entry result store, which the read pointer never
 # reaches after reset, and x as a register's next value where no case item matches and the register
 # holds. An x of the top's reference may therefore take any value; with free x the check has no answer.
+# The top's run starts from both resets, held for 8 ticks: the two-flop synchronizer, the three trunk stages
+# and the end stage of the reset pipeline take 6 before the partitions' synchronous reset holds. From any
+# power-up the search for register relations ended without an answer in some runs of the same netlist
+# that had passed in others.
+TOP_EQ_RESET := rst_n reg_rst_n
+TOP_EQ_RESET_CYCLES := 8
 eq-part: $(PART_CHECK_NETLIST)
 	EQ_ROOT=$(EQ_ROOT) EQ_THREADS=$(CHECK_THREADS) EQ_BUDGET_S=3600 \
 		tools/eqcheck.sh rach_part $(PART_CHECK_NETLIST) "$(PART_RTL)" clk
 
 eq-top: $(TOP_CHECK_NETLIST)
 	EQ_ROOT=$(EQ_ROOT) EQ_THREADS=$(CHECK_THREADS) EQ_BUDGET_S=3600 EQ_GOLDEN_X=dont_care \
+		EQ_RESET="$(TOP_EQ_RESET)" EQ_RESET_CYCLES=$(TOP_EQ_RESET_CYCLES) \
 		tools/eqcheck.sh rach_top $(TOP_CHECK_NETLIST) "$(TOP_RTL)" "clk reg_clk" rach_part
 
 # PLANTED FAULTS
 checks-bad: $(PART_CHECK_NETLIST) $(TOP_CHECK_NETLIST)
-	EQ_ROOT=$(EQ_ROOT) EQ_THREADS=$(CHECK_THREADS) tools/check_netlist_bad.sh $(PART_CHECK_NETLIST) "$(PART_RTL)" \
+	EQ_ROOT=$(EQ_ROOT) EQ_THREADS=$(CHECK_THREADS) TOP_EQ_RESET="$(TOP_EQ_RESET)" \
+		TOP_EQ_RESET_CYCLES=$(TOP_EQ_RESET_CYCLES) \
+		tools/check_netlist_bad.sh $(PART_CHECK_NETLIST) "$(PART_RTL)" \
 		$(TOP_CHECK_NETLIST) "$(TOP_RTL)"

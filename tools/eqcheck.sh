@@ -87,6 +87,16 @@ control=""
 case "$clocks" in
   *" "*) control="control_rule: off" ;;
 esac
+# EQ_RESET names active-low resets that the run starts from, held for EQ_RESET_CYCLES ticks
+reset=""
+if [ -n "${EQ_RESET:-}" ]; then
+  names=""
+  for name in $EQ_RESET; do
+    names="${names:+$names, }$name: 0"
+  done
+  reset="reset: {$names}
+reset_cycles: ${EQ_RESET_CYCLES:-1}"
+fi
 cat > "$work/job.yaml" <<EOF
 input_paths:
   - ['in/ref.v', 'in/ref.v.boxes']
@@ -103,7 +113,8 @@ $control}
 report_json: 'report.json'
 log_file: 'eqcheck.log'
 threads: $threads
-budget_wall_s: $budget
+budget_wall_s: $budget${reset:+
+$reset}
 EOF
 
 # RUN
