@@ -104,3 +104,8 @@ What failed or went unchecked
   run shared the machine; the 30-minute aim is not met.
 - The commits after a580145 add the recorded figures, the layout pictures and documents, and bring the text of
   the top's IR row in signoff/pending to release 1.1's figures; none changes RTL, constraints, scripts or flow.
+- After the release, a CI run of a later commit (documents only) in a clean clone saw the top's equivalence run end
+  without an answer on the same netlist and reference that CI had proved on the release commit (exit 2 after
+  683 s, no relation between the registers found from any power-up), and four more runs did the same. Since
+  commit 8beaa01 the top's run starts from both resets, held for 8 ticks, and proves that netlist in about 20 s.
+  The release's own ``make eq-top`` passed from any power-up (30 s).

@@ -108,6 +108,11 @@ Met but thin: the partition's hold slack is +1.6 ps at FF in release 1.1 (releas
 which times the partitions inside the top, reads +9.6 ps. Not met: CI takes about 53 minutes, above its 30-minute
 aim, most of it the partition's ECO.
 
+The top's own equivalence run (`make eq-top`) starts from both resets since commit 8beaa01. In release 1.1's
+build it proved the top from any power-up, but a later CI run on the same netlist and reference ended without an
+answer, and so did four more runs; started from the resets, held for 8 ticks, it proves the same netlist in about
+20 s. The search of the equivalence tool from any power-up does not give the same answer on the same inputs.
+
 Known weaknesses are listed in doc/design_review.rst, tb/README.rst and the run records. The flat IR check runs in
 the layout tool by default. OpenROAD's solver reads more on the same files (release 1.1: VSS top share 1.27% against
 1.14%, block 1.39% against 1.22%) and passes too (runs/signoff-4.rst). The H-tree's wires
