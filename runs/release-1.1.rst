@@ -108,4 +108,6 @@ What failed or went unchecked
   without an answer on the same netlist and reference that CI had proved on the release commit (exit 2 after
   683 s, no relation between the registers found from any power-up), and four more runs did the same. Since
   commit 8beaa01 the top's run starts from both resets, held for 8 ticks, and proves that netlist in about 20 s.
-  The release's own ``make eq-top`` passed from any power-up (30 s).
+  The release's own ``make eq-top`` passed from any power-up (30 s). The planted fault of the top's run (``make
+  checks-bad``) had searched for 15 minutes with the resets named and no verdict yet when this was written, so the
+  changed run is not yet seen to reject a fault; the partition's planted fault was rejected (exit 1, 81 s).

@@ -111,7 +111,9 @@ aim, most of it the partition's ECO.
 The top's own equivalence run (`make eq-top`) starts from both resets since commit 8beaa01. In release 1.1's
 build it proved the top from any power-up, but a later CI run on the same netlist and reference ended without an
 answer, and so did four more runs; started from the resets, held for 8 ticks, it proves the same netlist in about
-20 s. The search of the equivalence tool from any power-up does not give the same answer on the same inputs.
+20 s. The search of the equivalence tool from any power-up does not give the same answer on the same inputs. The
+planted fault of the top's run (`make checks-bad`, one XOR2 made an XNOR2) has not yet been seen rejected with the
+resets named: its run had searched for 15 minutes without a verdict when this was written.
 
 Known weaknesses are listed in doc/design_review.rst, tb/README.rst and the run records. The flat IR check runs in
 the layout tool by default. OpenROAD's solver reads more on the same files (release 1.1: VSS top share 1.27% against
