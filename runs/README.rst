@@ -379,3 +379,15 @@ estimates unless the row says sign-off; area is standard-cell area without the m
      - partition SIGNOFF PASS; top SIGNOFF FAIL on IR (the command's point loads, a 'tool:' row)
      - 
      - `release-1.1 <release-1.1.rst>`_
+   * - ci-30f5e12
+     - rach_top
+     - CI in a clean clone of commit 30f5e12 (documents after release 1.1): both levels to route, then the
+       netlist checks
+     - 
+     - 
+     - 
+     - 
+     - the top's equivalence run ended without an answer (exit 2 after 683 s) on the netlist that CI had proved
+       on a580145; from both resets (commit 8beaa01) it proves it in about 20 s
+     - 
+     - `release-1.1 <release-1.1.rst>`_
