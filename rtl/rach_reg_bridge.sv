@@ -22,7 +22,11 @@ module rach_reg_bridge (
   output logic        access_write,
   output logic [9:0]  access_word,
   output logic [31:0] access_wdata,
-  input  logic [31:0] read_data
+  input  logic [31:0] read_data,
+
+  // Interrupt
+  input  logic        irq_level,     // clk
+  output logic        reg_irq
 );
 
   typedef enum logic [1:0] {
@@ -112,6 +116,14 @@ module rach_reg_bridge (
     .rst_n (link_reg_rst_n),
     .d     (main_ready),
     .q     (main_ready_seen)
+  );
+
+  // The interrupt level is held low while either reset is asserted, as the toggles are.
+  rach_sync2 u_irq_sync (
+    .clk   (reg_clk),
+    .rst_n (link_reg_rst_n),
+    .d     (irq_level),
+    .q     (reg_irq)
   );
 
   assign link_up = link_reg_rst_n & main_ready_seen;

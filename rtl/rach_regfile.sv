@@ -20,7 +20,10 @@ module rach_regfile
   // Settings
   output logic [122:0] seq_coef,
   output logic [11:0]  thresh_factor,
-  output logic [15:0]  ta_ref
+  output logic [15:0]  ta_ref,
+
+  // Interrupt
+  output logic         irq_level       // registered, to the register clock's synchronizer
 );
 
   // WORD ADDRESSES
@@ -33,6 +36,7 @@ module rach_regfile
   localparam logic [9:0] ADDR_STATUS = 10'h010;
   localparam logic [9:0] ADDR_WINDOWS = 10'h011;
   localparam logic [9:0] ADDR_BAD_WINDOWS = 10'h012;
+  localparam logic [9:0] ADDR_IRQ_ENABLE = 10'h013;
   localparam logic [9:0] ADDR_ACT_SEQ0_LO = 10'h018;
 
   localparam logic [31:0] ID_VALUE = 32'h52414348;
@@ -47,6 +51,7 @@ module rach_regfile
   logic         write;
   logic [5:0]   seq_write;       // one bit per LO and HI word of the three sequences
   logic [3:0]   status_clear;
+  logic [3:0]   irq_enable;
 
   assign write = access_valid & access_write;
 
@@ -121,6 +126,20 @@ module rach_regfile
     end
   end
 
+  // INTERRUPT
+  // The level leaves a register, so that a bit that clears as another sets cannot glitch into the crossing.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      irq_enable <= '0;
+      irq_level <= 1'b0;
+    end else begin
+      if (write && access_word == ADDR_IRQ_ENABLE) begin
+        irq_enable <= access_wdata[3:0];
+      end
+      irq_level <= |(status & irq_enable);
+    end
+  end
+
   // COUNTERS
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -154,6 +173,7 @@ module rach_regfile
       ADDR_STATUS: read_data = {28'd0, status};
       ADDR_WINDOWS: read_data = windows;
       ADDR_BAD_WINDOWS: read_data = bad_windows;
+      ADDR_IRQ_ENABLE: read_data = {28'd0, irq_enable};
       ADDR_ACT_SEQ0_LO: read_data = active[31:0];
       ADDR_ACT_SEQ0_LO + 10'd1: read_data = {23'd0, active[40:32]};
       ADDR_ACT_SEQ0_LO + 10'd2: read_data = active[72:41];

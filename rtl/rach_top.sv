@@ -42,6 +42,7 @@ module rach_top
   input  logic [31:0]  reg_wdata,
   output logic         reg_ack,
   output logic [31:0]  reg_rdata,
+  output logic         reg_irq,
 
   // Test
   input  logic         scan_en,
@@ -388,6 +389,7 @@ module rach_top
   logic [9:0]  access_word;
   logic [31:0] access_wdata;
   logic [31:0] access_read_data;
+  logic        irq_level;
 
   rach_reg_bridge u_reg_bridge (
     .scan_mode    (scan_mode),
@@ -406,7 +408,9 @@ module rach_top
     .access_write (access_write),
     .access_word  (access_word),
     .access_wdata (access_wdata),
-    .read_data    (access_read_data)
+    .read_data    (access_read_data),
+    .irq_level    (irq_level),
+    .reg_irq      (reg_irq)
   );
 
   rach_regfile u_regfile (
@@ -422,7 +426,8 @@ module rach_top
     .smp_error     (smp_error),
     .seq_coef      (seq_coef),
     .thresh_factor (thresh_factor),
-    .ta_ref        (ta_ref)
+    .ta_ref        (ta_ref),
+    .irq_level     (irq_level)
   );
 
   // START ALIGNMENT
