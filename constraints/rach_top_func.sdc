@@ -69,8 +69,8 @@ set register_outside [at_mean_arrival reg_clk]
 # Register port
 set_input_delay {*}$register_outside -max 2200 [get_ports {reg_req reg_we reg_addr* reg_wdata*}]
 set_input_delay {*}$register_outside -min 0 [get_ports {reg_req reg_we reg_addr* reg_wdata*}]
-set_output_delay {*}$register_outside -max 2200 [get_ports {reg_ack reg_rdata*}]
-set_output_delay {*}$register_outside -min 0 [get_ports {reg_ack reg_rdata*}]
+set_output_delay {*}$register_outside -max 2200 [get_ports {reg_ack reg_rdata* reg_irq}]
+set_output_delay {*}$register_outside -min 0 [get_ports {reg_ack reg_rdata* reg_irq}]
 
 # Reset
 set_input_delay -clock reg_clk 0 [get_ports reg_rst_n]
@@ -92,6 +92,10 @@ set_max_delay 680 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_cell
 set_false_path -hold -from [get_clocks reg_clk] -to [get_cells u_reg_bridge.u_request_sync.stage1*]
 set_max_delay 680 -ignore_clock_latency -from [get_clocks clk] -to [get_cells {u_reg_bridge.u_answer_sync.stage1* u_reg_bridge.u_ready_sync.stage1*}]
 set_false_path -hold -from [get_clocks clk] -to [get_cells {u_reg_bridge.u_answer_sync.stage1* u_reg_bridge.u_ready_sync.stage1*}]
+
+# The interrupt level into its first synchronizer stage is asynchronous as well, and is bounded the same way.
+set_max_delay 680 -ignore_clock_latency -from [get_clocks clk] -to [get_cells u_reg_bridge.u_irq_sync.stage1*]
+set_false_path -hold -from [get_clocks clk] -to [get_cells u_reg_bridge.u_irq_sync.stage1*]
 
 # The holding registers are stable for at least two cycles of the receiving clock before it loads them, once the
 # toggle has passed its synchronizer. Each path is bounded to one clk period and kept out of the hold check.

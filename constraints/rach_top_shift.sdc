@@ -63,8 +63,8 @@ set_output_delay {*}$register_outside -min 0 [get_ports {scan_out[35]}]
 # Register port, held by the tester during shift
 set_input_delay {*}$register_outside -max 2000 [get_ports {reg_req reg_we reg_addr* reg_wdata*}]
 set_input_delay {*}$register_outside -min 0 [get_ports {reg_req reg_we reg_addr* reg_wdata*}]
-set_output_delay {*}$register_outside -max 2000 [get_ports {reg_ack reg_rdata*}]
-set_output_delay {*}$register_outside -min 0 [get_ports {reg_ack reg_rdata*}]
+set_output_delay {*}$register_outside -max 2000 [get_ports {reg_ack reg_rdata* reg_irq}]
+set_output_delay {*}$register_outside -min 0 [get_ports {reg_ack reg_rdata* reg_irq}]
 
 # Reset
 set_input_delay -clock reg_clk 0 [get_ports reg_rst_n]
@@ -80,6 +80,10 @@ set_false_path -hold -from [get_ports reg_rst_n]
 # through a scan multiplexer, which shift mode holds on the scan input: no path from reg_clk reaches it.
 set_max_delay 680 -ignore_clock_latency -from [get_clocks clk] -to [get_cells {u_reg_bridge.u_answer_sync.stage1* u_reg_bridge.u_ready_sync.stage1*}]
 set_false_path -hold -from [get_clocks clk] -to [get_cells {u_reg_bridge.u_answer_sync.stage1* u_reg_bridge.u_ready_sync.stage1*}]
+
+# The interrupt synchronizer's first stage is bounded as the answer and ready synchronizers' are.
+set_max_delay 680 -ignore_clock_latency -from [get_clocks clk] -to [get_cells u_reg_bridge.u_irq_sync.stage1*]
+set_false_path -hold -from [get_clocks clk] -to [get_cells u_reg_bridge.u_irq_sync.stage1*]
 
 # The holding registers are stable for at least two cycles of the receiving clock before it loads them, once the
 # toggle has passed its synchronizer. Each path is bounded to 680 ps and kept out of the hold check.

@@ -39,6 +39,12 @@ modes = ["func"]
 input_ns = [0.0, 0.01]
 output_ns = [0.0, 0.01]
 
+# The interrupt output has the register port's budget.
+[[timing.port]]
+name = "reg_irq"
+modes = ["func"]
+output_ns = [0.0, 2.2]
+
 [[timing.port]]
 name = "*"
 modes = ["func"]
@@ -69,6 +75,12 @@ scheme = "synchroniser"
 from = ["u_reg_bridge.request_toggle", "u_reg_bridge.answer_toggle", "u_reg_bridge.main_ready"]
 modes = ["func"]
 reason = "request and answer toggles of the register bridge, and the main side's ready level"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regfile.irq_level"]
+modes = ["func"]
+reason = "interrupt level, registered in clk and cleared with the toggles' synchronizers"
 
 [[crossing]]
 scheme = "qualified"
