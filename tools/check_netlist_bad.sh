@@ -67,38 +67,25 @@ if [ -n "$top_netlist" ]; then
 fi
 
 # CHANGED GATE
-# The first RVT XOR2 becomes an XNOR2, which the equivalence check must find. No answer (exit 2) would
-# not show that it finds the difference.
-# change_gate NAME NETLIST LEVEL "RTL FILES" "CLOCKS" [EQCHECK ENVIRONMENT...]
-change_gate() {
+# One gate of each level made its inverse, which the equivalence run must reject with a counterexample.
+# The top's gate is the one that TOP_EQ_FAULT_REGISTER names, since its run starts from the resets.
+eq_fault() {
   name=$1
-  source_netlist=$2
-  level=$3
-  rtl=$4
-  clocks=$5
-  shift 5
-  boxes=""
-  if [ "$level" = rach_top ]; then
-    boxes=rach_part
-  fi
-  awk '!done && /^ *XOR2x1_ASAP7_75t_R / { sub(/XOR2x1/, "XNOR2x1"); done = 1 } { print }' "$source_netlist" > "$out/$name.v"
-  if cmp -s "$source_netlist" "$out/$name.v"; then
-    echo "FAIL  $name has no XOR2x1_ASAP7_75t_R to change"
-    result=1
-    return
-  fi
-  expect_fail "$name" env EQ_ROOT="$eq_bad" "$@" \
-    tools/eqcheck.sh "$level" "$out/$name.v" "$rtl" "$clocks" "$boxes"
-  if ! grep -q 'eqcheck exit 1 ' "$out/$name.log"; then
-    echo "FAIL  $name did not end as not equivalent"
+  shift
+  if "$@" > "$out/$name.log" 2>&1; then
+    echo "PASS  $name: $(grep -m 1 '^PASS' "$out/$name.log" | cut -c 7-)"
+  else
+    echo "FAIL  $name: $(grep -m 1 '^FAIL' "$out/$name.log" | cut -c 7-)"
     result=1
   fi
 }
 
-change_gate gate_eq "$netlist" rach_part "$sources" clk
+eq_fault gate_eq env EQ_BUDGET_S=600 tools/eq_bad.sh rach_part "$netlist" "$sources" clk "" "$eq_bad/rach_part"
 if [ -n "$top_netlist" ]; then
-  change_gate top_gate_eq "$top_netlist" rach_top "$top_sources" "clk reg_clk" EQ_GOLDEN_X=dont_care \
-    "EQ_RESET=${TOP_EQ_RESET:-}" "EQ_RESET_CYCLES=${TOP_EQ_RESET_CYCLES:-1}"
+  eq_fault top_gate_eq env EQ_BUDGET_S="${TOP_EQ_BAD_BUDGET_S:-300}" EQ_GOLDEN_X=dont_care \
+    "EQ_RESET=${TOP_EQ_RESET:-}" "EQ_RESET_CYCLES=${TOP_EQ_RESET_CYCLES:-1}" \
+    "EQ_FAULT_REGISTER=${TOP_EQ_FAULT_REGISTER:-}" \
+    tools/eq_bad.sh rach_top "$top_netlist" "$top_sources" "clk reg_clk" rach_part "$eq_bad/rach_top"
 fi
 
 if [ "$result" -eq 0 ]; then

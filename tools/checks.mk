@@ -5,7 +5,7 @@ SCAN_DIR := $(BUILD)/scan
 EQ_ROOT ?= $(shell mkdir -p $(BUILD) && cd $(BUILD) && pwd -P)/eq
 CHECK_STAGES := 3_place 4_cts 5_route 5_1_eco 6_final
 
-.PHONY: checks scan-part scan-top eq-part eq-top checks-bad
+.PHONY: checks scan-part scan-top eq-part eq-top eq-top-bad checks-bad
 
 checks: scan-part eq-part scan-top eq-top
 
@@ -52,18 +52,38 @@ scan-top: $(TOP_CHECK_NETLIST) $(PART_CHECK_NETLIST)
 # that had passed in others.
 TOP_EQ_RESET := rst_n reg_rst_n
 TOP_EQ_RESET_CYCLES := 8
+
+# The top's run takes a netlist and the RTL folder that it was built from, by default the netlist of the newest
+# top stage and rtl/. Release 1.1's rebuilt base is TOP_EQ_NETLIST=$(BUILD)/base/rach_top/6_final.v with
+# TOP_EQ_RTL=$(BUILD)/base/src/rtl. Runs side by side need an EQ_ROOT each. The netlist is a prerequisite only
+# where it is written here, so no flow stage starts.
+TOP_EQ_NETLIST ?= $(TOP_CHECK_NETLIST)
+TOP_EQ_RTL ?= rtl
+TOP_EQ_SOURCES = $(TOP_EQ_RTL)/rach_pkg.sv $(sort $(filter-out $(TOP_EQ_RTL)/rach_pkg.sv,$(wildcard $(TOP_EQ_RTL)/*.sv)))
 eq-part: $(PART_CHECK_NETLIST)
 	EQ_ROOT=$(EQ_ROOT) EQ_THREADS=$(CHECK_THREADS) EQ_BUDGET_S=3600 \
 		tools/eqcheck.sh rach_part $(PART_CHECK_NETLIST) "$(PART_RTL)" clk
 
-eq-top: $(TOP_CHECK_NETLIST)
+eq-top: $(filter $(TOP_CHECK_NETLIST),$(TOP_EQ_NETLIST))
 	EQ_ROOT=$(EQ_ROOT) EQ_THREADS=$(CHECK_THREADS) EQ_BUDGET_S=3600 EQ_GOLDEN_X=dont_care \
 		EQ_RESET="$(TOP_EQ_RESET)" EQ_RESET_CYCLES=$(TOP_EQ_RESET_CYCLES) \
-		tools/eqcheck.sh rach_top $(TOP_CHECK_NETLIST) "$(TOP_RTL)" "clk reg_clk" rach_part
+		tools/eqcheck.sh rach_top $(TOP_EQ_NETLIST) "$(TOP_EQ_SOURCES)" "clk reg_clk" rach_part
+
+# The top's planted fault inverts the bridge's comparison of the answer toggle with the request toggle, so
+# reg_ack rises early on the first register access after reset. It must end as not equivalent within
+# its budget, which is ten times what it took on release 1.1's netlist.
+TOP_EQ_FAULT_REGISTER := u_reg_bridge.u_answer_sync.stage2
+TOP_EQ_BAD_BUDGET_S := 300
+eq-top-bad: $(filter $(TOP_CHECK_NETLIST),$(TOP_EQ_NETLIST))
+	EQ_THREADS=$(CHECK_THREADS) EQ_BUDGET_S=$(TOP_EQ_BAD_BUDGET_S) EQ_GOLDEN_X=dont_care \
+		EQ_RESET="$(TOP_EQ_RESET)" EQ_RESET_CYCLES=$(TOP_EQ_RESET_CYCLES) \
+		EQ_FAULT_REGISTER=$(TOP_EQ_FAULT_REGISTER) \
+		tools/eq_bad.sh rach_top $(TOP_EQ_NETLIST) "$(TOP_EQ_SOURCES)" "clk reg_clk" rach_part $(EQ_ROOT)/bad/rach_top
 
 # PLANTED FAULTS
 checks-bad: $(PART_CHECK_NETLIST) $(TOP_CHECK_NETLIST)
 	EQ_ROOT=$(EQ_ROOT) EQ_THREADS=$(CHECK_THREADS) TOP_EQ_RESET="$(TOP_EQ_RESET)" \
-		TOP_EQ_RESET_CYCLES=$(TOP_EQ_RESET_CYCLES) \
+		TOP_EQ_RESET_CYCLES=$(TOP_EQ_RESET_CYCLES) TOP_EQ_FAULT_REGISTER=$(TOP_EQ_FAULT_REGISTER) \
+		TOP_EQ_BAD_BUDGET_S=$(TOP_EQ_BAD_BUDGET_S) \
 		tools/check_netlist_bad.sh $(PART_CHECK_NETLIST) "$(PART_RTL)" \
 		$(TOP_CHECK_NETLIST) "$(TOP_RTL)"
