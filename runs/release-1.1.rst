@@ -108,6 +108,10 @@ What failed or went unchecked
   without an answer on the same netlist and reference that CI had proved on the release commit (exit 2 after
   683 s, no relation between the registers found from any power-up), and four more runs did the same. Since
   commit 8beaa01 the top's run starts from both resets, held for 8 ticks, and proves that netlist in about 20 s.
-  The release's own ``make eq-top`` passed from any power-up (30 s). The planted fault of the top's run (``make
-  checks-bad``) had searched for 15 minutes with the resets named and no verdict yet when this was written, so the
-  changed run is not yet seen to reject a fault; the partition's planted fault was rejected (exit 1, 81 s).
+  The release's own ``make eq-top`` passed from any power-up (30 s). The planted fault of the top's run, the
+  netlist's first XOR2 in the result formatter's timing advance, is out of reach of a run from the resets: on this
+  release's top it ended without an answer (exit 2 after 651 s of a 900 s budget, no trace found). Since commit
+  e453347 the fault inverts the XOR2 that compares the register bridge's answer and request toggles, and the run
+  from the resets rejects it on this release's top in 28 to 37 s (exit 1, reg_ack differs in frame 35), within a
+  budget of 300 s. The run of the good netlist took 12 to 21 s. The partition's planted fault was rejected (exit 1,
+  81 s at the release, 44 s again).

@@ -111,9 +111,14 @@ aim, most of it the partition's ECO.
 The top's own equivalence run (`make eq-top`) starts from both resets since commit 8beaa01. In release 1.1's
 build it proved the top from any power-up, but a later CI run on the same netlist and reference ended without an
 answer, and so did four more runs; started from the resets, held for 8 ticks, it proves the same netlist in about
-20 s. The search of the equivalence tool from any power-up does not give the same answer on the same inputs. The
-planted fault of the top's run (`make checks-bad`, one XOR2 made an XNOR2) has not yet been seen rejected with the
-resets named: its run had searched for 15 minutes without a verdict when this was written.
+20 s. The search of the equivalence tool from any power-up does not give the same answer on the same inputs.
+Started from the resets, the run sees only what the reset state reaches within its search, so the top's planted
+fault (`make eq-top-bad`, also part of `make checks-bad`) inverts the XOR2 that compares the register bridge's
+answer and request toggles, which the first register access after reset exercises. On release 1.1's top it is
+rejected in about 30 s (reg_ack differs 35 frames after the reset starts). The earlier fault, the netlist's first
+XOR2, sat in the result formatter's timing advance, which no beat carries before a whole window is searched; its
+run ended without an answer after 651 s. Both targets take `TOP_EQ_NETLIST` and `TOP_EQ_RTL`, so CI can run them
+on release 1.1's rebuilt base and on the present netlist.
 
 Known weaknesses are listed in doc/design_review.rst, tb/README.rst and the run records. The flat IR check runs in
 the layout tool by default. OpenROAD's solver reads more on the same files (release 1.1: VSS top share 1.27% against
