@@ -41,6 +41,71 @@ cycles, the squaring stage's cross products as before; the project's own equival
 The lock group was not applicable in this run (the command found no locked files beside the clone). The top's
 recording run and both release runs of the same build (runs/release-1.1.rst) compared them and passed.
 
+Partition hold at FF
+--------------------
+
+The partition's hold slack fell from +6.3 ps in release 1.0 (run signoff-3) to +1.6 ps here. We timed the release
+database again at FF alone (OpenROAD, the sign-off's own database, parasitics and constraints) and got the same
++1.65 ps. The four worst hold endpoints are all inputs of the neighbor add (``nrg_out_data`` bits 51, 110, 115 and
+179 at +1.6, +4.9, +6.1 and +7.5 ps). The first path that does not start at ``nrg_in_data`` is a scan input at
++10.0 ps. The worst path::
+
+    Startpoint: nrg_in_data[51] (input port clocked by clk)
+    Endpoint: u_neighbor_add.nrg_out_data[51]$_DFF_P_
+      83.49 ^ u_datapath_gate.u_icg/GCLK (ICGx4_ASAP7_75t_SL)
+     169.35 ^ u_staging.samples[4046]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_R)      reference pin, early
+     181.17 v input25853/Y (BUFx2_ASAP7_75t_SL)
+     188.65 ^ _081503_/Y (INVx2_ASAP7_75t_SL)
+     196.78 v _106933_/SN (FAx1_ASAP7_75t_SL)
+     210.35 v hold32160/Y (BUFx2_ASAP7_75t_R)                              data arrival
+     195.23 ^ u_neighbor_add.nrg_out_data[51]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L) clkbuf_leaf_61_clk, late
+       8.00   clock uncertainty, 5.48 library hold time
+       1.65   slack (MET)
+
+The port's minimum input delay of 0 counts from the register nearest the mean clock arrival, which is a staging
+register behind the datapath gate. The capture register is on the ungated clock, 12 buffers from the root, and
+the two clock paths share only the first three. Sign-off takes the full 5% derate on both latencies with no common
+path credit, so the launch clock arrives 8.9 ps early and the capture clock 9.3 ps late. Without the derates the
+same path has +22.0 ps, with the capture clock 7.7 ps after the reference. The data path itself is the shortest
+the adder allows (input buffer, inverter, full-adder sum and one hold buffer, 41 ps).
+
+The RTL of the capture register and of the reference register is the same in release 1.0 (commit c9126b9) and
+release 1.1, and so are their clocks. The only clock change is the set of new gates of commit b469196 (write data
+and read word of each SRAM, the sign registers), which commit db5ed0b hangs on the register tree together with the
+SRAMs' own gates. That took 1,879 registers off the ungated clock, which now serves 1,009 registers and 14 gates
+instead of about 2,900 registers and one gate, and the tree was built again around the gated branches. The
+registers behind the new gates arrive 2.7 to 2.9 ps after the rest (mean of the midway arrivals at FF), so they
+move the mean arrival, and with it the reference, by only +0.4 ps. The slack was already +1.5 ps in run power-6,
+before the final stage's resizing of commit 6dbd4ee, and none of its three resized drivers is on this path or its
+clocks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - Hold at FF
+     - Clock latency at SS
+     - Registers on the ungated clock
+   * - 1.0 (signoff-3)
+     - +6.3 ps
+     - 259 ps
+     - about 2,900
+   * - 1.1 (power-6, before the resizing)
+     - +1.5 ps
+     - not recorded
+     - 1,009
+   * - 1.1 (signoff-4)
+     - +1.6 ps
+     - 274 ps
+     - 1,009
+
+We put the loss on the clock tree rebuilt with the new gate sinks. The longer insertion delay alone explains about
+1 ps of it through the derate, and the rest is where the rebuilt tree places the neighbor add's leaves against the
+mean arrival. Release 1.0's path could not be timed, since its build is not kept, so that split is not measured. It
+is not a fault, so the figure stays listed as thin and met. Note that the flow's ECO pads ``nrg_in_data`` only up
+to 0 ps, so no stage keeps a margin on these paths once the block is routed. Flat timing, where the head's register
+launches on the same H-tree, reads +9.6 ps.
+
 Top (``signoff run signoff/rach_top.toml -j 8 --record``, 54 minutes)
 ---------------------------------------------------------------------
 
