@@ -119,6 +119,11 @@ Ports
      - 32
      - ``reg_clk``
      - read data, valid while ``reg_ack`` is high after a read
+   * - ``reg_irq``
+     - out
+     - 1
+     - ``reg_clk``
+     - interrupt, high while a STATUS bit enabled in IRQ_ENABLE is set
    * - ``scan_en``
      - in
      - 1
@@ -160,7 +165,7 @@ mean.
    * - ``desc_*``, ``res_*``
      - 340 ps
      - 340 ps
-   * - ``reg_req``, ``reg_we``, ``reg_addr``, ``reg_wdata``, ``reg_ack``, ``reg_rdata``
+   * - ``reg_req``, ``reg_we``, ``reg_addr``, ``reg_wdata``, ``reg_ack``, ``reg_rdata``, ``reg_irq``
      - 2.2 ns of ``reg_clk``
      - 2.2 ns of ``reg_clk``
 
@@ -341,7 +346,8 @@ are ignored on writes. Only ``rst_n`` resets the registers.
      - STATUS
      - W1C [3:0]
      - 0
-     - bit N is set when antenna N closes a window bad, and stays set until cleared
+     - bit N is set when antenna N closes a window bad, and stays set until cleared. Bits enabled in IRQ_ENABLE
+       drive ``reg_irq``
    * - 0x044
      - WINDOWS
      - RO [31:0]
@@ -352,6 +358,11 @@ are ignored on writes. Only ``rst_n`` resets the registers.
      - RO [31:0]
      - 0
      - windows skipped as bad, wrapping
+   * - 0x04C
+     - IRQ_ENABLE
+     - RW [3:0]
+     - 0
+     - bit N enables STATUS bit N onto ``reg_irq``
    * - 0x060 to 0x074
      - ACT_SEQ0_LO to ACT_SEQ2_HI
      - RO
@@ -397,7 +408,100 @@ is given in the specification's Clocks and resets section.
 After ``reg_rst_n`` alone the port is idle, so a ``reg_req`` that is still high when the reset ends is taken as a new
 request and the access is done again. A requester in the ``reg_clk`` reset domain lowers ``reg_req`` during the
 reset. When both resets are asserted, the register file is reset, the port returns to idle and a request waits until
-both have ended. ``reg_rst_n`` alone leaves the register contents and every other port untouched.
+both have ended. ``reg_rst_n`` alone leaves the register contents and every other port except ``reg_irq``
+untouched.
+
+Interrupt
+---------
+
+``reg_irq`` is a level on ``reg_clk``. It is high while any STATUS bit enabled in IRQ_ENABLE is set, as seen
+through a two-flop synchronizer in ``reg_clk``, and it leaves that synchronizer's second flop. Software takes it
+low by clearing the STATUS bits (write one) or their enable bits. The SoC takes it as a level interrupt.
+
+The timing below counts rising ``reg_clk`` edges from a reference event. Edge 1 is the first rising ``reg_clk`` edge
+after the event, edge 2 the next one, and so on. Edges before a reference edge A are A - 1, A - 2. ``reg_irq``
+changes at edge k when it has its new value after edge k and its old one before it. The two clocks are
+asynchronous, so each change is given as a window of edges. An RTL simulation, which has no metastability, gives
+the earliest edge of the first row's window and edge A - 1 for a change tied to ``reg_ack``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Reference
+     - ``reg_irq``
+   * - bad close of a window whose bank is free, bit enabled, ``reg_irq`` low
+     - the ``clk`` edge 5 cycles after the ``clk`` edge E0 that accepts the closing beat at the port
+     - rises at edge 2 or 3
+   * - IRQ_ENABLE write that enables a STATUS bit that is set
+     - the ``reg_clk`` edge A at which ``reg_ack`` rises
+     - rises at edge A - 2, A - 1 or A
+   * - write that leaves no enabled bit set (STATUS write-one-to-clear or IRQ_ENABLE write)
+     - the ``reg_clk`` edge A at which ``reg_ack`` rises
+     - falls at edge A - 2, A - 1 or A
+
+The closing beat at E0 is the ``tlast`` beat of a window with an early ``tlast``, beat 319 of a window without
+``tlast``, or in drop mode the beat that brings the dropped count to 320, with or without ``tlast``. The antenna's
+STATUS bit is set at the fourth ``clk`` edge after E0 and the interrupt level at the fifth. The beat is in the stream
+slice at E0 and then passes the window writer's input register, its error flag, the register file's error register
+and STATUS, one cycle each. With the
+nominal periods (680 ps and 5 ns) at most one ``reg_clk`` edge falls within those 3.4 ns, so ``reg_irq`` rises at
+edge 2, 3 or 4 counted from E0 itself. A second bad close while ``reg_irq`` is high changes nothing at the pin.
+
+A write lands in the register file two ``clk`` cycles after the request has passed its synchronizer, and the level
+follows one cycle later, at the same ``clk`` edge at which the bridge toggles its answer back to ``reg_clk``. The
+answer and the level cross in synchronizers of the same kind, and ``reg_ack`` rises one ``reg_clk`` edge after the
+answer has crossed. So ``reg_irq`` never changes after the ``reg_ack`` of the write that changes it, and may change
+up to two edges before it.
+
+Closing beats that wait
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The port can accept a closing beat that the window writer cannot take yet, because the bank that the close needs
+still holds a window. This happens for the closing beat of a window of one to three beats, which the port takes
+ahead while both banks of the antenna are full, and for the beat that brings the dropped count to 320, which waits
+for a free bank. The window then closes when the bank is released, which no port shows, and the level follows that
+close by 3 ``clk`` cycles. The port takes at most three beats ahead of a full bank, so the closing beat of a longer
+window is accepted only after its bank has been released, and the table above applies to it.
+
+A testbench at the ports checks a close that may have waited against two bounds:
+
+* ``reg_irq`` does not rise before edge 2 counted from the ``clk`` edge 5 cycles after E0.
+* ``reg_irq`` is high by edge 3 counted from the ``clk`` edge after which the window's bad result beat is first
+  shown (``res_valid`` high, bad = 1, that window number). The skip that gives that beat follows the close on all
+  four antennas, and the beat is shown no sooner than 3 ``clk`` cycles after the level has risen.
+
+Both bounds hold for every bad close of an enabled bit while ``reg_irq`` is low, provided no write clears the bit or
+its enable in between.
+
+Resets
+~~~~~~
+
+``reg_irq`` is cleared by the bridge's link reset, which is asserted at once while either ``rst_n`` or ``reg_rst_n``
+is low. It is released at edge 2 counted from the moment both are high, or at edge 3 when that moment misses the
+setup time of a ``reg_clk`` edge, and ``reg_irq`` follows the level two edges later. The interrupt level and
+IRQ_ENABLE are in the register file, which only ``rst_n`` resets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - During the reset
+     - After the reset
+   * - ``rst_n`` alone
+     - low from the assertion on
+     - low. STATUS and IRQ_ENABLE are 0, so ``reg_irq`` stays low until IRQ_ENABLE is written and a new bad close
+       sets an enabled bit
+   * - ``reg_rst_n`` alone
+     - low from the assertion on. A bad close during the reset still sets its STATUS bit
+     - rises at edge 4 counted from the release if an enabled STATUS bit is set, otherwise stays low
+   * - both
+     - low from the assertion on
+     - as after ``rst_n`` alone
+
+The minimum low times of the specification's Clocks and resets section cover the interrupt. The synchronizer is
+cleared without a clock edge, and the level is cleared at the first ``clk`` edge of ``rst_n``, long before the link
+reset is released.
 
 Ports in reset
 --------------
@@ -407,7 +511,7 @@ low. They fall at once when ``rst_n`` is asserted, before the reset pipeline has
 rise no sooner than the first cycle after the block leaves reset. The reset empties both window banks of every
 partition and the descriptor and result queues, restarts the window count at 0 and sets the write banks, the bank
 turn and the energy bank to 0. The first transfer after reset can take place in the first cycle in which the
-port's ready or valid is high.
+port's ready or valid is high. ``reg_irq`` is low in either reset, as the Interrupt section gives.
 
 Requests that meet
 ------------------
@@ -447,7 +551,20 @@ Registers and searches
      - the read samples the whole counter in one ``clk`` cycle between the request and ``reg_ack``. It returns the
        value before or after an increment in that cycle, never a mix. The order is free
    * - STATUS write-one-to-clear and a new bad close on that bit in the same cycle
-     - the new error wins and the bit stays set. Other bits follow the write
+     - the new error wins and the bit stays set. Other bits follow the write. If the bit is enabled, ``reg_irq``
+       stays high, or rises as for any bad close
+   * - STATUS write-one-to-clear a few cycles after a bad close on that bit
+     - the bit is cleared. The level was high for those cycles, so ``reg_irq`` may show a pulse of one ``reg_clk``
+       cycle or more, or none. Any pulse ends no later than the write's ``reg_ack``. The order is free
+   * - IRQ_ENABLE write and a bad close in the same cycle
+     - the STATUS bit is set whatever is written. The level is taken from the new IRQ_ENABLE and the new STATUS,
+       so ``reg_irq`` rises, or stays high, only if the written value enables a bit that is set. A bad close a few
+       cycles before a write that disables its bit may show as a pulse, as for a clear. The order is free
+   * - read of STATUS while ``reg_irq`` is rising or falling
+     - the read samples STATUS in one ``clk`` cycle between the request and ``reg_ack``. It can return a bit set
+       before ``reg_irq`` has risen for it, since ``reg_irq`` follows STATUS by one ``clk`` cycle and the
+       synchronizer. A clearing write has taken ``reg_irq`` low by its own ``reg_ack``, so a later read never finds
+       the cleared bits while ``reg_irq`` is still high from them. The order is free
    * - bad closes on several antennas in one window
      - each antenna sets its own STATUS bit. The window is skipped once, gives one bad result beat and adds one to
        BAD_WINDOWS, which counts windows and not antennas
