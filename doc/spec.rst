@@ -380,6 +380,25 @@ Otherwise the heads get ``search_start`` and the tails get it one cycle later. I
 ``search_start``, the top copies the shadow sequence set to the active set if a commit is pending, and snapshots
 THRESH_FACTOR and TA_REF for the window.
 
+Status and interrupt
+~~~~~~~~~~~~~~~~~~~~
+
+The register map is given in the interface specification. Two of its registers carry the bad-window report:
+
+* STATUS has one bit for each antenna. The partition's one-cycle ``smp_error`` pulse is registered once in the
+  register file and then sets the bit, which stays set until software writes a one to it. A bad close in the cycle
+  of such a write wins, so no error is lost. Bits enabled in IRQ_ENABLE drive ``reg_irq``.
+* IRQ_ENABLE (release 1.2) has one enable bit for each STATUS bit and resets to 0 with the register file.
+
+The register file registers the interrupt level in ``clk`` as the OR of STATUS and IRQ_ENABLE bit by bit. The level
+leaves a flip-flop because a combinational OR could glitch into the synchronizer when one bit clears as another
+sets. The register bridge takes it into ``reg_clk`` through a ``rach_sync2`` whose second flop drives the port
+``reg_irq``, so the pin carries no logic after the synchronizer. The level changes five ``clk`` cycles after the
+edge at which the port accepts a beat that closes a window bad. The stream slice takes the beat at that edge, and the
+close then passes the window writer's input register and error flag, the register file's error register and STATUS,
+one cycle each. The windows of ``reg_clk`` edges that follow, and the case of a closing beat that waits for a bank,
+are given in the interface specification.
+
 Clocks and resets
 -----------------
 
@@ -400,8 +419,47 @@ Clocks and resets
      - scan shift with ``scan_en`` = 1 and ``scan_mode`` = 1
 
 Timing is signed off at SS (0.63 V, 100 C) with 5% OCV for setup and at SS and FF for hold, with 20 ps of setup
-and 8 ps of hold uncertainty. Data paths between the two clocks exist only in the register bridge. They are bounded
-by ``set_max_delay -ignore_clock_latency`` with ``set_false_path -hold``.
+and 8 ps of hold uncertainty. Data paths between the two clocks are the register bridge's and the interrupt level.
+Each is bounded by ``set_max_delay -ignore_clock_latency`` with ``set_false_path -hold``, and the sign-off
+configuration lists each crossing with its scheme.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Crossing
+     - From
+     - To
+     - Scheme
+     - Cleared by
+   * - request toggle
+     - ``reg_clk``
+     - ``clk``
+     - ``rach_sync2``
+     - link reset in ``clk``
+   * - answer toggle, main side ready level
+     - ``clk``
+     - ``reg_clk``
+     - ``rach_sync2`` each
+     - link reset in ``reg_clk``
+   * - address, write flag and write data holding registers
+     - ``reg_clk``
+     - ``clk``
+     - qualified by the request toggle
+     - not reset
+   * - read data holding register
+     - ``clk``
+     - ``reg_clk``
+     - qualified by the answer toggle
+     - not reset
+   * - interrupt level (release 1.2)
+     - ``clk``
+     - ``reg_clk``
+     - registered in the register file, ``rach_sync2`` in the bridge
+     - link reset in ``reg_clk``
+
+The link reset in ``reg_clk`` is asserted at once while either ``rst_n`` or ``reg_rst_n`` is low and released
+through a two-flop reset synchronizer in ``reg_clk``. The link reset in ``clk`` is low while the register file's
+reset or ``reg_rst_n``, as seen in ``clk``, is asserted.
 
 Reset structure
 ~~~~~~~~~~~~~~~
@@ -435,6 +493,14 @@ the end of the reset pipeline the reset lasts as long as ``rst_n`` plus the sync
 all, which leaves 12 cycles of margin whatever the pipeline depth. A ``reg_rst_n`` of 20 ns is 29 ``clk`` cycles,
 far more than the ``clk`` side needs to see it.
 
+The interrupt of release 1.2 needs no longer reset. Its synchronizer is cleared by the link reset without a clock
+edge, so ``reg_irq`` falls as soon as either reset is asserted, and it stays cleared until two or three ``reg_clk``
+edges after both resets are high. The reset pipeline asserts at once, so the register file clears IRQ_ENABLE and the
+interrupt level at the first ``clk`` edge of ``rst_n``. That edge comes at least 31 cycles (21 ns) before the
+shortest ``rst_n`` ends, and so before the link reset is released. IRQ_ENABLE at 0 then keeps the level low. A
+``reg_rst_n`` alone clears only the synchronizer, and ``reg_irq`` returns two edges after the link reset's release if
+an enabled STATUS bit is still set.
+
 What a reset of one domain alone does:
 
 .. list-table::
@@ -452,9 +518,12 @@ What a reset of one domain alone does:
    * - search control, energy store, CFAR
      - reset, bank turn 0, energy bank 0, window number 0
      - no effect
-   * - register file
+   * - register file, including IRQ_ENABLE and the interrupt level
      - reset values
      - kept
+   * - interrupt synchronizer (``reg_irq``)
+     - cleared, low until a new bad close of an enabled bit
+     - cleared, then back high if an enabled STATUS bit is set
    * - register bridge, both halves of the crossing
      - reset
      - reset
@@ -467,7 +536,8 @@ Register bridge
 
 The register file is in the ``clk`` domain. The port in ``reg_clk`` reaches it by a toggle handshake with a
 two-stage synchronizer (``rach_sync2``) each way and holding registers for the address, the write flag, the write
-data and the read data. Both halves of the crossing are held in reset while either reset is asserted, each seen in
+data and the read data. A third ``rach_sync2`` in ``reg_clk`` takes the interrupt level to ``reg_irq`` and shares
+the toggles' link reset. Both halves of the crossing are held in reset while either reset is asserted, each seen in
 its own clock. The port state is kept over ``rst_n`` alone. A request taken and not yet answered is sent over the
 crossing again once the ``clk`` domain has left reset, as seen in ``reg_clk``, so it completes once after the reset.
 A request is never taken while either domain is in reset. The outcomes seen at the port are given in the interface
@@ -575,8 +645,9 @@ Pins
 
 The 526 south pins (four streams of 131 signals, ``clk`` and ``rst_n``) sit on M5 and M7 within 40 um either side of
 the spine's center. Over those 80 um, M5 at every sixth track and M7 at every fourth offer 277 + 312 = 589 places.
-The 351 pins of the descriptor, result, register and test ports sit on the arm's west edge (157.95 um), where M4 at
-every fourth track alone offers 822 places.
+The 352 pins of the descriptor, result, register and test ports sit on the arm's west edge (157.95 um), where M4 at
+every fourth track alone offers 822 places. Release 1.2 added one of them, ``reg_irq``, among the register port's
+pins.
 
 Clock tree
 ----------
@@ -983,7 +1054,7 @@ Sizes
 
 The first estimate was 68,000 cells for a partition at E = 6 and 30,000 for the top. Synthesis at SS with the
 project's settings (registers kept, scan flops not yet swapped in) gives the counts below, from the sign-off runs of
-run signoff-3 (the E = 7 figure is a trial synthesis of the first RTL).
+run signoff-4, the build of release 1.1 (the E = 7 figure is a trial synthesis of the first RTL).
 
 .. list-table::
    :header-rows: 1
@@ -994,7 +1065,7 @@ run signoff-3 (the E = 7 figure is a trial synthesis of the first RTL).
      - SRAMs
    * - ``rach_part`` at E = 6, each of four
      - 68,000
-     - 56,150
+     - 57,309
      - 4
    * - ``rach_part`` at E = 7 (trial only)
      - 
@@ -1002,19 +1073,23 @@ run signoff-3 (the E = 7 figure is a trial synthesis of the first RTL).
      - 4
    * - ``rach_top`` without the partitions
      - 30,000
-     - 30,236
+     - 30,103
      - 4
    * - block at E = 6
      - 302,000
-     - 254,836
+     - 259,339
      - 20
 
 E = 6 is the setting nearest the estimate of 68,000 cells. The partition is smaller than planned because the
 staging register shifts the samples past fixed tap positions, so no lag engine needs the 8:1 offset selection that
 the estimate assumed. E = 7 gives the same 533 cycles per window, since a step still takes four cycles, and its
-schedule needs that selection again, which makes it 26,000 cells larger. E = 5 and below miss the 560-cycle limit.
-We keep E = 6 and pad nothing. Placement, the clock tree and repair add about 19% to the partition's count
-(66,576 placed cells in run signoff-3).
+schedule needs that selection again, which made it 26,000 cells larger than E = 6 in the same first synthesis
+(55,407). E = 5 and below miss the 560-cycle limit. We keep E = 6 and pad nothing. Placement, the clock tree and
+repair add about 16% to the partition's count (66,689 placed cells in run signoff-4) and about 26% to the top's
+(37,856).
+
+The interrupt of release 1.2 adds seven registers to the top (four enable bits, the level and two synchronizer
+stages) with their decode and gates. Its cell counts are in release 1.2's run record.
 
 The SRAM is ``fakeram_256x128`` behind ``rach_sram_256x128``, 16.72 x 84 um with its 267 signal pins on one edge on
 M4. The kit gives it a typical view only, so its timing is derated by 10% and every figure that rests on it is an
@@ -1075,6 +1150,10 @@ The second change is for power. The release 1.0 layout's power table (section Po
 in 18% of the workload's cycles, and the memory and sign registers sitting on the free-running clock
 while they load in a few cycles of a window. The SRAMs, the memories' write-data and read-word registers and the
 sign registers now have clock gates (section Clock gates).
+
+Release 1.2 is a functional change on release 1.1: the IRQ_ENABLE register and the ``reg_irq`` output (section Status
+and interrupt). rtl/ holds the design with it, and it goes into the routed release 1.1 top by an ECO, so the
+partitions and the rest of the top keep their release 1.1 layout.
 
 References
 ----------
