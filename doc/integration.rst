@@ -10,7 +10,8 @@ Pinfish-RACH specification.
 The figures below come from the run of record of release 1.1, signoff-4, a clean ``make signoff`` run of commit
 a580145. It rebuilt the partition and the top from the committed scripts, wrote the hand-off views from the two
 layouts, ran the sign-off command on each level, and ran flat timing and the flat IR check on the sign-off runs'
-files.
+files. Release 1.2 adds an interrupt output to release 1.1's layout by an ECO (section Changes from release 1.1 to
+1.2). Release 1.2's figures are in its release record.
 
 Outline and notch
 -----------------
@@ -94,7 +95,8 @@ south end of its window at four M4 tracks.
 Antennas 0 and 2 stand west of the spine's center and antennas 1 and 3 east of it, so each stream reaches its side
 of the spine without crossing the others. ``clk`` stands on M7 at the spine's center (x = 197.456 um) and ``rst_n``
 on M5 just east of it (x = 197.916 um). ``reg_clk`` and ``reg_rst_n`` open the register group at its south end
-(y = 473.436 and 473.628 um).
+(y = 473.436 and 473.628 um). Release 1.2 adds ``reg_irq`` to the register group on M4, which makes it 82 pins. Its
+place is given in release 1.2's record.
 
 Power
 -----
@@ -301,6 +303,10 @@ arrival, with 0 ps as the minimum.
      - ``reg_clk``
      - 2.2 ns
      - 2.2 ns
+   * - ``reg_irq`` (release 1.2)
+     - ``reg_clk``
+     -
+     - 2.2 ns
    * - ``scan_in``, ``scan_out``
      - ``clk`` (chain 35 ``reg_clk``)
      - 10 ps
@@ -322,6 +328,22 @@ The register port is a four-phase handshake with one access at a time. ``reg_we`
 are stable while ``reg_req`` is high. ``reg_ack`` rises when a write has landed or the read data is valid, and falls
 after ``reg_req`` has fallen (the Pinfish-RACH interface specification, section Register port). Its crossing to
 ``clk`` takes a few cycles of each clock, and its latency is not specified.
+
+Interrupt
+~~~~~~~~~
+
+``reg_irq`` is an active-high level on ``reg_clk``. It is high while a STATUS bit is set whose enable bit in
+IRQ_ENABLE is set, that is while an enabled antenna has closed a window bad and software has not yet cleared it. It
+leaves the second flop of a synchronizer in ``reg_clk`` and has the register port's 2.2 ns output budget, so the SoC
+samples it with ``reg_clk`` like ``reg_ack``.
+
+The SoC connects it to a level-sensitive interrupt input of its interrupt controller on the ``reg_clk`` side. An
+edge-triggered input would miss a second antenna's error that comes while the first one's is still pending, because
+the level then stays high. The handler reads STATUS, writes the bits that it found set back to STATUS to clear
+them, and may write IRQ_ENABLE to mask antennas. ``reg_irq`` is low by the ``reg_ack`` of the write that leaves no
+enabled bit set, so the controller can take its level as soon as the handler's last access has been acknowledged.
+The rise after a bad close and the fall after a clear are given in ``reg_clk`` edges in the Pinfish-RACH interface
+specification, section Interrupt.
 
 Resets
 ------
@@ -350,8 +372,12 @@ returns the register port to idle, and leaves the register file and all traffic 
 specification, section Reset structure, lists this unit by unit.
 
 While ``rst_n`` is asserted, ``antN_tready``, ``desc_ready`` and ``res_valid`` are low, and a source restarts its
-stream at a window boundary after it. A register access that meets either reset has the outcome given in the
-Pinfish-RACH interface specification, section Register port. No request is taken while either domain is in reset,
+stream at a window boundary after it. ``reg_irq`` falls as soon as either reset is asserted, without a clock edge.
+After ``rst_n`` the register file is reset, IRQ_ENABLE included, so ``reg_irq`` stays low until software enables it
+again and a new bad close comes. After ``reg_rst_n`` alone the register file is kept, and ``reg_irq`` comes back high
+a few ``reg_clk`` edges after the release if an enabled STATUS bit is still set. The minimum lengths above cover the
+interrupt. A register access that meets either reset has the outcome given in the Pinfish-RACH interface
+specification, section Register port. No request is taken while either domain is in reset,
 and a request taken before ``rst_n`` alone completes once after it.
 
 Scan
@@ -450,6 +476,29 @@ itself.
 
 Flat timing of the block at the SoC reads ``rach_top_hier.v`` with the top's parasitics and the partition's
 parasitics under each of its four instances. The block's own views serve timing of the SoC around it.
+
+Changes from release 1.1 to 1.2
+-------------------------------
+
+Release 1.2 is a functional change at the register port. Nothing else changes at the ports, in the port budgets or
+in the reset lengths.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Release 1.2
+   * - new output pin
+     - ``reg_irq``, level interrupt on ``reg_clk``, 2.2 ns output budget, on the west edge of the arm among the
+       register port's pins
+   * - new register
+     - IRQ_ENABLE, bits [3:0], reset 0, one enable bit for each STATUS bit (address in the interface
+       specification's register table)
+   * - STATUS
+     - unchanged, and its enabled bits now drive ``reg_irq``
+
+The partitions keep their release 1.1 layout, and the top takes the change by an ECO on its release 1.1 layout.
+The views of release 1.2 carry the new pin.
 
 Sign-off results
 ----------------
