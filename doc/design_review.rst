@@ -5,7 +5,8 @@ The architecture plan was reviewed before any design work by reviewers who had n
 requirements and the plan. They worked concrete cases through it and reported the faults they could show. The plan
 was then fixed. A second review of the settled interfaces found five more cases (rows A to E), and a review of the
 layouts of the first whole sign-off runs found four more (rows F to I). The trial layouts of the clock gates added
-for power showed two more (rows J and K). The specification and the interface specification carry every fix below.
+for power showed two more (rows J and K). The plan of the interrupt added in release 1.2 by a functional ECO was
+reviewed in the same way and gave five serious cases (rows R1 to R5). The specification and the interface specification carry every fix below.
 
 The last column names the testbench run (``+test=NAME``), the reference model self-check (``model/test_model.py``)
 or the layout run that covers the case. Pass or fail of each run is recorded with the runs, not here.
@@ -203,3 +204,46 @@ or the layout run that covers the case. Pass or fail of each run is recorded wit
        every other cell locked, and only their nets are routed again.
      - Trial power-7 and the partition run of signoff-4 (three drivers resized, electrical group at SS, TT and FF
        in both modes).
+   * - R1
+     - With the interrupt in the RTL, constraints and bench, the top's stages would be rebuilt from the new RTL, so
+       no release 1.1 layout would be left to change. A compare check of the project's own would duplicate the
+       sign-off command's frozen group.
+     - serious
+     - The base is rebuilt from the release commit's sources, taken from the repository's history, and the RTL
+       holds the design as it now is. The command's frozen group, whose start is the base's final DEF, judges
+       the ECO.
+     - The frozen group of the top run with its planted fault (one base cell moved by ten sites fails
+       frozen:placement); ``make signoff`` and CI rebuild base and ECO from a clean clone.
+   * - R2
+     - The existing timing ECO stage trims the H-tree's delay chain again and repairs the whole top, so base
+       cells and wires would move.
+     - serious
+     - The interrupt's stage sizes and buffers only its own cells, with every base cell locked. It never runs
+       a repair of the whole top and never touches the H-tree.
+     - The frozen group passes with only the seven new registers (new clock sinks) and the pin excepted:
+       cells_moved 0 and cells_resized 0.
+   * - R3
+     - A path from ``clk`` into a new synchronizer outside the bridge is timed as synchronous, since the 680 ps
+       and 5,000 ps edges come within 40 ps of each other, and is not a listed crossing. A combinational OR of
+       STATUS and IRQ_ENABLE could glitch into it when one bit clears as another sets.
+     - serious
+     - The level is registered in ``clk``. The first stage gets the bridge's maximum delay of one ``clk``
+       period without clock latency and no hold check, and a crossing row lists it.
+     - The crossings, timing and exceptions groups of the top run in both modes; flat timing.
+   * - R4
+     - The kit's scan flops have no asynchronous clear, so converting the synchronizer's stages would lose it.
+       Stitching the ``clk`` flops as ``reg_clk`` flops would mix clocks in a chain that the shift bench cannot
+       see.
+     - serious
+     - Both stages keep their clear behind kept scan multiplexers. Every new register joins a chain of its own
+       clock (the first stage ahead of the second inside chain 35), so no chain ends on a first stage.
+     - The floorplan script's scan items on the ECO's layout (``make ci-floorplan``) and ``make scan-top``
+       through all 36 chains.
+   * - R5
+     - The bench already had twelve runs, the command's maximum, and may not look inside the block, so "a bad
+       close sets the bit" cannot be observed.
+     - serious
+     - The checks go into the existing runs, and the rise is stated from the port event that closes a window
+       bad, as a window of ``reg_clk`` edges.
+     - The ``reg_irq`` monitor in every run, with each reset alone and both together while the interrupt is high
+       (``+test=reset_main``, ``+test=reset_reg``, ``+test=reset_both``).
