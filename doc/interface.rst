@@ -494,7 +494,8 @@ IRQ_ENABLE are in the register file, which only ``rst_n`` resets.
        sets an enabled bit
    * - ``reg_rst_n`` alone
      - low from the assertion on. A bad close during the reset still sets its STATUS bit
-     - rises at edge 4 counted from the release if an enabled STATUS bit is set, otherwise stays low
+     - rises at edge 4 counted from the release, or at edge 5 when the release misses a setup time, if an
+       enabled STATUS bit is set, otherwise stays low
    * - both
      - low from the assertion on
      - as after ``rst_n`` alone
