@@ -95,8 +95,9 @@ south end of its window at four M4 tracks.
 Antennas 0 and 2 stand west of the spine's center and antennas 1 and 3 east of it, so each stream reaches its side
 of the spine without crossing the others. ``clk`` stands on M7 at the spine's center (x = 197.456 um) and ``rst_n``
 on M5 just east of it (x = 197.916 um). ``reg_clk`` and ``reg_rst_n`` open the register group at its south end
-(y = 473.436 and 473.628 um). Release 1.2 adds ``reg_irq`` to the register group on M4, which makes it 82 pins. Its
-place is given in release 1.2's record.
+(y = 473.436 and 473.628 um). Release 1.2 adds ``reg_irq`` to the register group on M4, which makes it 82 pins. It
+takes the next place after ``reg_rdata[31]`` at the same 0.192 um pitch (y = 488.988 um at its center), the last
+pin of the group.
 
 Power
 -----

@@ -391,3 +391,25 @@ estimates unless the row says sign-off; area is standard-cell area without the m
        on a580145; from both resets (commit 8beaa01) it proves it in about 20 s
      - 
      - `release-1.1 <release-1.1.rst>`_
+   * - eco-1
+     - rach_top
+     - interrupt ECO on release 1.1's rebuilt top, cells at the mean of their pins
+     - -5.3
+     - -5.3
+     - +9.8
+     - 
+     - 0 router violations
+     - 5,923
+     - `irq-eco <irq-eco.rst>`_
+   * - eco-2
+     - rach_top
+     - the same with the read path's OR gates in SLVT by their registers, the synchronizer on its clock leaf;
+       frozen group and its planted fault pass
+     - +6.5
+     - 0
+     - +9.8
+     - 
+     - 0 router violations
+     - 5,923
+     - `irq-eco <irq-eco.rst>`_
+
