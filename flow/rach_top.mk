@@ -1,7 +1,8 @@
 # TOP LEVEL STAGES
 # The partition is a black box in the top's synthesis, which reads no view of it. The top's layout is release
 # 1.1's, rebuilt from the release commit on the partition's routed views, with the interrupt added by a
-# functional ECO. Synthesis of the present RTL gives the netlist that the ECO's result is proved against.
+# functional ECO. Synthesis of the present RTL gives the netlist that the ECO's result is proved against, so
+# top-final makes it too.
 TOP_SCRIPTS := flow/rach_top/setup.tcl
 ROUTED_VIEWS := $(PART)/rach_part.lef $(foreach corner,ss tt ff,$(PART)/rach_part_$(corner).lib)
 PART_VIEW_DIR := $(PART)
@@ -14,7 +15,7 @@ TOP_ENV := BUILD_DIR=$(TOP) SDC_FILE=$(TOP_SDC) NETLIST=$(TOP)/1_synth.v ABSTRAC
 .PHONY: top-synth top-final top-gds top-ir top-picture
 
 top-synth: $(TOP)/1_synth.v
-top-final: $(TOP)/6_final.def
+top-final: $(TOP)/6_final.def $(TOP)/1_synth.v
 top-gds: $(TOP)/6_final.gds
 top-ir: $(TOP)/reports/ir.rpt
 top-picture: $(TOP)/final.png
