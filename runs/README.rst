@@ -412,4 +412,46 @@ estimates unless the row says sign-off; area is standard-cell area without the m
      - 0 router violations
      - 5,923
      - `irq-eco <irq-eco.rst>`_
+   * - signoff-5
+     - both
+     - clean make signoff of commit d6433b8 with --record: base and ECO rebuilt, whole runs, own checks
+     - partition +9.1; top +9.5; flat +8.9
+     - 
+     - partition +1.6; top +9.6; flat +9.6
+     - 
+     - partition SIGNOFF PASS; top: size, equiv and gatesim could not run (no synthesis of the present RTL was
+       made), IR open (tool); frozen passed
+     - partition 11,093; top 5,942
+     - `release-1.2 <release-1.2.rst>`_
+   * - ci-d6433b8
+     - both
+     - .ci/run on a clean clone with an empty HOME, 47 min 51 s
+     - 
+     - 
+     - 
+     - 
+     - passed; the top's equivalence fault rejected on release 1.1's and 1.2's netlists
+     - 
+     - `release-1.2 <release-1.2.rst>`_
+   * - signoff-6
+     - both
+     - clean make signoff of commit 12112d4 with --release: the release 1.2 run
+     - partition +9.1; top +9.5; flat +8.9
+     - 
+     - partition +1.6; top +9.6; flat +9.6
+     - 
+     - partition SIGNOFF PASS under the release bars; top FAIL on IR (tool) and on record (four new exceptions
+       against release 1.1's record); frozen passed; own checks passed
+     - partition 11,093; top 5,942
+     - `release-1.2 <release-1.2.rst>`_
+   * - ci-12112d4
+     - both
+     - .ci/run on a clean clone of the release commit with an empty HOME, 45 min 39 s
+     - 
+     - 
+     - 
+     - 
+     - passed; the top's equivalence fault rejected in 32 s (release 1.2) and 31 s (release 1.1)
+     - 
+     - `release-1.2 <release-1.2.rst>`_
 
