@@ -1090,7 +1090,7 @@ repair add about 16% to the partition's count (66,689 placed cells in run signof
 
 The interrupt of release 1.2 adds seven registers to the top (four enable bits, the level and two synchronizer
 stages) with their decode and gates. Synthesis of the present RTL gives 29,974 cells for the top (run signoff-6),
-129 fewer than release 1.1's RTL, since synthesis maps the changed register file differently. The layout keeps
+129 fewer than release 1.1's RTL gave (the difference was not traced to a unit). The layout keeps
 release 1.1's 37,856 placed cells and adds the ECO's 45, so 37,901.
 
 The SRAM is ``fakeram_256x128`` behind ``rach_sram_256x128``, 16.72 x 84 um with its 267 signal pins on one edge on
