@@ -454,4 +454,15 @@ estimates unless the row says sign-off; area is standard-cell area without the m
      - passed; the top's equivalence fault rejected in 32 s (release 1.2) and 31 s (release 1.1)
      - 
      - `release-1.2 <release-1.2.rst>`_
+   * - release-1.2
+     - rach_top
+     - the top's run with the release bars repeated on signoff-6's build with the renewed record
+     - +9.5
+     - 
+     - +9.6
+     - 
+     - SIGNOFF FAIL on IR alone (the command's point loads, a 'tool:' row), 31 groups passed, frozen and faults
+       among them
+     - 5,942
+     - `release-1.2 <release-1.2.rst>`_
 

@@ -9,49 +9,63 @@ register port and the clock H-tree.
 
 ![Routed top level: four partitions in mirrored pairs across the spine, the arm with four SRAMs, the notch at the north-east](doc/layout.png)
 
-The picture is the routed top of run signoff-4, release 1.1's build, drawn as `make doc/layout.png` draws it; the
-routed partition of the same run is doc/part_layout.png.
+The picture is release 1.2's routed top (its DEF is byte for byte run signoff-6's), drawn as `make doc/layout.png`
+draws it; the routed partition, which is release 1.1's, is doc/part_layout.png.
 
-**This design is not signed off.** Release 1.1 is commit a580145, with the same one listed miss as release 1.0
-([runs/release-1.1.rst](runs/release-1.1.rst)): under the release bars the partition gave SIGNOFF PASS and the top
+**This design is not signed off.** Release 1.2 is commit 12112d4, with the same one listed miss as releases 1.0 and
+1.1 ([runs/release-1.2.rst](runs/release-1.2.rst)): under the release bars the partition gave SIGNOFF PASS and the top
 SIGNOFF FAIL on its IR group alone, which the command judges by putting each partition's whole power at the
 partition's center (a 'tool:' row in [signoff/pending](signoff/pending)). The project's flat IR check, which draws
 each partition's current over its own grid, stands in and passes.
 
-Release 1.1 is the power recovery. Clock gates in front of the twenty SRAMs, on the memories' write-data and
-read-word registers and on the sign registers (commit b469196, with every gate a sink of its level's register
-tree) cut the partition's power on the bench's workload from 98.3 mW to 77.4 mW and the block's from 461.6 mW to
-366.2 mW at the typical corner, against targets of 88.5 and 415 mW (run signoff-4, [runs/power.rst](runs/power.rst),
-the specification's section Power). The partition's final stage gives a slew driver that is SLVT already a larger
-size and routes only its nets again (commit 6dbd4ee), which closed the one slew miss of the first layouts with the
-gates.
+Release 1.2 adds a level interrupt for bad windows: the register IRQ_ENABLE (0x04C) and the output `reg_irq` on
+`reg_clk`, high while an enabled STATUS bit is set (doc/interface.rst, section Interrupt). It is a late change made
+as a functional ECO on release 1.1's routed top. The partition and the rest of the top's layout are release 1.1's:
+`make` rebuilds release 1.1's top from the release commit's own sources, which git archive takes from this
+repository's history into build/base (its final DEF is byte for byte release 1.1's), and the stage
+`flow/rach_top/irq_eco.tcl` adds the 45 cells of `flow/rach_top/irq_edits.tcl` by name, with every base cell
+locked, and routes only the new and touched nets. The command's frozen group judges the ECO against release 1.1's
+final DEF with only the seven new registers (new clock sinks) and the pin `reg_irq` excepted: cells_added 45,
+cells_moved 0, cells_resized 0, nets_rerouted 88 ([runs/irq-eco.rst](runs/irq-eco.rst)).
+
+Release 1.1 was the power recovery: clock gates in front of the twenty SRAMs, on the memories' write-data and
+read-word registers and on the sign registers cut the partition's power on the bench's workload from 98.3 mW to
+77.4 mW and the block's from 461.6 mW to 366.2 mW at the typical corner, against targets of 88.5 and 415 mW
+([runs/power.rst](runs/power.rst), the specification's section Power).
 
 | Release | Commit | What changed | Partition | Top |
 |---|---|---|---|---|
 | 1.0 | c9126b9 | first hand-off ([runs/release-1.0.rst](runs/release-1.0.rst)) | SIGNOFF PASS | SIGNOFF FAIL on ir alone ('tool:' row) |
 | 1.1 | a580145 | clock gates for power: partition 98.3 to 77.4 mW, block 461.6 to 366.2 mW ([runs/release-1.1.rst](runs/release-1.1.rst)) | SIGNOFF PASS | SIGNOFF FAIL on ir alone ('tool:' row) |
+| 1.2 | 12112d4 | IRQ_ENABLE and `reg_irq` by a functional ECO on release 1.1's routed top ([runs/release-1.2.rst](runs/release-1.2.rst)) | SIGNOFF PASS | SIGNOFF FAIL on ir alone ('tool:' row) |
 
 Release 1.0 is rebuilt from its own commit: `git checkout c9126b9`, then `make signoff SIGNOFF_ARGS=--record
 SIGNOFF_JOBS=8` from an empty build/ (that commit's `make signoff` takes no run name), then `signoff run
 signoff/NAME.toml --release -j 8` at each level into a folder of its own. Release 1.1 is rebuilt the same way from
-commit a580145 with `make signoff SIGNOFF_RUN=NAME SIGNOFF_ARGS=--record SIGNOFF_JOBS=8`.
+commit a580145 with `make signoff SIGNOFF_RUN=NAME SIGNOFF_ARGS=--record SIGNOFF_JOBS=8`, and release 1.2 from
+commit 12112d4 with `make signoff SIGNOFF_RUN=NAME SIGNOFF_ARGS=--release SIGNOFF_JOBS=8`, whose two sign-off runs
+then apply the release bars. At that commit runs/signoff.csv still holds release 1.1's figures, so the top's run
+also fails its record group on the four new timing exceptions; commit 3cfe9f1 renews the record. Release 1.2's build
+needs the repository's history, since it takes release 1.1's sources from commit a580145 (CI fetches the full history
+where its clone is shallow).
 
 ## Targets and results
 
-Figures come from run signoff-4 ([runs/signoff-4.rst](runs/signoff-4.rst)), release 1.1's build: both levels
-built by the committed scripts of commit a580145 from an empty build/, with the RTL frozen at commit 7ab07ee and its
-two changes after the freeze (commits c2c08a1 and b469196). "Partition run" and "top run" are the whole sign-off
-runs, "flat timing" is `make flat-timing` on both levels' netlists with the sign-off runs' parasitics, and "flat
-IR" is `make ir-flat`. Every figure that rests on the SRAM, whose kit view is typical only (derated by 10%), is an
-estimate.
+Figures come from run signoff-6 ([runs/release-1.2.rst](runs/release-1.2.rst)), release 1.2's build: both levels
+built by the committed scripts of commit 12112d4 from an empty build/, the partition and the base top as release
+1.1's with the interrupt's ECO on the top. The RTL was frozen at commit 7ab07ee, with three changes after the freeze
+(commits c2c08a1, b469196 and b89f096). "Partition run" and "top run" are the whole sign-off runs, here under the
+release bars, "flat timing" is `make flat-timing` on both levels' netlists with the sign-off runs' parasitics, and
+"flat IR" is `make ir-flat`. Every figure that rests on the SRAM, whose kit view is typical only (derated by 10%), is
+an estimate.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Window time at six lag engines | at most 560 cycles | 533 cycles | bench `+test=workload`, both runs |
 | Bench, twelve runs | all pass | all pass on RTL and, in the gate simulation, on both levels' netlists from random starts | partition run, top run |
 | Mutants | the command's bars | partition 100% (control 90%), top 96.7% (control 95%) | partition run, top run |
-| Coverage | 90% of lines and branches | partition 97.8% and 95.0%, top 99.4% and 98.5% | partition run, top run |
-| Equivalence, final netlist against RTL | proved | proved at both levels by `make eq-part eq-top` (proof checked); the command's register-level check passes and notes 403 of 41,007 partition points by random cycles | partition run, top run, make signoff |
+| Coverage | 90% of lines and branches | partition 97.8% and 95.0%, top 99.4% and 98.6% | partition run, top run |
+| Equivalence, final netlist against RTL | proved | proved at both levels by `make eq-part eq-top` (proof checked), the top's ECO netlist against the present RTL; the command's equiv group proves the ECO netlist against the present RTL's synthesis | partition run, top run, make signoff |
 | Partition setup at SS, 5% OCV | slack at least 0 | +9.1 ps | partition run |
 | Partition hold at FF | slack at least 0 | +1.6 ps | partition run |
 | Top setup at SS | slack at least 0 | +9.5 ps (by the partitions' views) | top run |
@@ -69,56 +83,60 @@ estimate.
 | DRC | no class beyond a stock block's | clean at both levels (partition 62 of 306 windows, top 416 of 2,080) | partition run, top run |
 | LVS | clean | clean at both levels | partition run, top run |
 | Router DRC | none | 0 at both levels | partition run, top run |
+| ECO on release 1.1's top (frozen group) | only the ECO's cells, pin and new sinks change | placement, clock tree, pins, pin order and outline kept; cells_added 45, cells_moved 0, cells_resized 0, nets_rerouted 88 | top run |
+| `reg_irq` port budget | 2.2 ns output delay on `reg_clk` | met: `reg_clk` paths +2,307.9 ps setup at SS, +18.0 ps hold at FF | top run, flat timing |
 | Partition die | at most 28,600 um2 | 173.016 x 165.24 um, 28,589 um2 | partition run |
 | Block die | at most 203,000 um2 | 394.848 x 514.080 um, 202,983 um2 | top run |
 | Partition utilization | 62% | 61.9% | partition run, make targets |
 | Channels between partitions | at most 12 um | 9.72 to 10.8 um | make targets |
 | Hold buffers | under 7% of cell area | partition 1.9%, top 3.6%, block 2.1% | make targets |
 | SLVT share | at most 32% of cells | partition 14.8%, top 11.5%, block 14.4% | make targets |
-| Scan | 36 chains, every register | 36 chains, 8 of 1,677 per partition, 2,810 x 3 and 89 at the top, 592 bits each shifted without error | make scan-part scan-top |
+| Scan | 36 chains, every register | 36 chains, 8 of 1,677 per partition, 2,810, 2,815, 2,810 and 91 at the top, 592 bits each shifted without error | make scan-part scan-top |
 | Partition cells (plan 68,000) | 1.5 times 136,000 | 57,309 synthesized, 66,689 placed | partition run |
-| Top cells (plan 30,000) | 1.5 times 60,000 | 30,103 synthesized, 37,856 placed | top run |
-| Power on the workload, typical corner (release 1.1 target) | partition at most 88.5 mW, block at most 415 mW | partition 77.4 mW (98.3 in release 1.0), block 366.2 mW (461.6), 21% less | partition run, top run |
+| Top cells (plan 30,000) | 1.5 times 60,000 | 29,974 synthesized from the present RTL, 37,901 placed (release 1.1's 37,856 and the ECO's 45) | top run |
+| Power on the workload, typical corner (release 1.1 target) | partition at most 88.5 mW, block at most 415 mW | partition 77.4 mW (98.3 in release 1.0), block 366.2 mW (461.6 in release 1.0) | partition run, top run |
 
 ## What is closed and what is open
 
 Closed: the specification, interface, integration notes and review table (doc/); the reference model and its
 generated cases; the RTL of both levels, frozen at commit 7ab07ee with the outline in the specification (section RTL
-freeze) and two changes after it; the bench with twelve runs, including a check of when each search or skip starts,
+freeze) and three changes after it; the bench with twelve runs, including a check of when each search or skip starts,
 mutants and coverage; constraints for both modes at both levels; both levels placed, routed with no router DRC
 violation and streamed to GDS; the partition signed off (SIGNOFF PASS); partition views per corner, each in a
 session of its own; the scripted H-tree; 36 scan chains that hold every register, with a shift simulation through
 all of them; flat timing across both levels in both modes at every corner; the flat IR check of the assembled
 block; the hand-off folder with its manifest (`make handoff`); equivalence, the scan shift simulations, the
 floorplan check, the four-state check, the route gate and the planted-fault tests in CI, with both levels built
-through detailed routing. Since release 1.0: the fixed planted-fault test of the flat IR check (it expects the
-partition's VSS cut off, as the specification's section Power explains), a hand-off manifest written before the
-sign-off runs with the run named, flat timing's skew and insertion over the twenty SRAM clock pins as well, the
-power table by unit and kind (`make power-units`, in `make signoff`), the clock gates of the RTL with the
-bench, coverage and mutants passing on them at both levels, the final stage's resizing of slew drivers, and
-release 1.1 (runs/release-1.1.rst).
+through detailed routing. Since release 1.0: the fixed planted-fault test of the flat IR check, a hand-off manifest
+written before the sign-off runs with the run named, flat timing's skew and insertion over the twenty SRAM clock
+pins, the power table by unit and kind (`make power-units`), the clock gates of release 1.1 and the final stage's
+resizing of slew drivers. Since release 1.1: the interrupt (IRQ_ENABLE and `reg_irq`) in the specification, the
+interface, the integration notes, the RTL and constraints, the bench's checks of it in the existing runs (the
+bench's diff against release 1.1 only adds lines), the rebuild of release 1.1's top from its commit and the
+ECO on it, judged by the command's frozen group with a planted fault, and the top's equivalence planted fault
+that the run from the resets rejects, in CI on both release 1.1's and the present netlist.
 
 Open (in signoff/pending):
 
-- the top's static IR drop as the command judges it: 2.20% and 2.90% at the partitions' centers (release 1.1),
+- the top's static IR drop as the command judges it: 2.20% and 2.90% at the partitions' centers (release 1.2),
   where the command puts each partition's whole power. The flat IR check reads 1.02% and 1.14% for the top's share
   and 1.08% and 1.22% for the block. The row is a limit of the command ('tool:'), so the block is not signed off.
 
-Met but thin: the partition's hold slack is +1.6 ps at FF in release 1.1 (release 1.0: +6.3 ps); flat timing,
-which times the partitions inside the top, reads +9.6 ps. Not met: CI takes about 53 minutes, above its 30-minute
-aim, most of it the partition's ECO.
+Met but thin: the partition's hold slack is +1.6 ps at FF since release 1.1 (release 1.0: +6.3 ps). Its worst path
+runs from the port `nrg_in_data[51]` into the neighbour add, whose capture register sits on the ungated clock late
+in the tree that was rebuilt around the clock gates' sinks (runs/signoff-4.rst); flat timing, which times the
+partitions inside the top, reads +9.6 ps. Not met: CI takes about 46 minutes, above its 30-minute aim, most of
+it the partition's ECO.
 
-The top's own equivalence run (`make eq-top`) starts from both resets since commit 8beaa01. In release 1.1's
-build it proved the top from any power-up, but a later CI run on the same netlist and reference ended without an
-answer, and so did four more runs; started from the resets, held for 8 ticks, it proves the same netlist in about
-20 s. The search of the equivalence tool from any power-up does not give the same answer on the same inputs.
+The top's own equivalence run (`make eq-top`) starts from both resets, held for 8 ticks, since commit 8beaa01,
+because the search of the equivalence tool from any power-up did not give the same answer on the same inputs.
 Started from the resets, the run sees only what the reset state reaches within its search, so the top's planted
 fault (`make eq-top-bad`, also part of `make checks-bad`) inverts the XOR2 that compares the register bridge's
-answer and request toggles, which the first register access after reset exercises. On release 1.1's top it is
-rejected in about 30 s (reg_ack differs 35 frames after the reset starts). The earlier fault, the netlist's first
-XOR2, sat in the result formatter's timing advance, which no beat carries before a whole window is searched; its
-run ended without an answer after 651 s. Both targets take `TOP_EQ_NETLIST` and `TOP_EQ_RTL`, so CI can run them
-on release 1.1's rebuilt base and on the present netlist.
+answer and request toggles, which the first register access after reset exercises. It is rejected in about 30 s
+on release 1.1's top and in 30 to 40 s on release 1.2's (reg_ack differs 35 frames after the reset starts). The
+earlier fault, the netlist's first XOR2, sat in the result formatter's timing advance, which no beat carries before
+a whole window is searched; its run ended without an answer after 651 s. CI runs both targets on release 1.1's
+rebuilt base and on the present netlist.
 
 Known weaknesses are listed in doc/design_review.rst, tb/README.rst and the run records. The flat IR check runs in
 the layout tool by default. OpenROAD's solver reads more on the same files (release 1.1: VSS top share 1.27% against
@@ -131,11 +149,12 @@ SDC resolves the port budgets from a mean clock arrival and reads a little tight
 ```
 make                 # both levels to GDS and the hand-off folder build/handoff with its MANIFEST.rst
 make ci              # the test command: what CI runs
-make signoff SIGNOFF_RUN=signoff-5   # every level to GDS, the hand-off folder, both sign-off runs, the own checks
+make signoff SIGNOFF_RUN=signoff-7   # every level to GDS, the hand-off folder, both sign-off runs, the own checks
+make top-base        # release 1.1's top, rebuilt from its commit under build/base (make top-final adds the ECO)
 make flat-timing     # both levels flat, both modes, every corner (FLAT_SOURCE=signoff reads the sign-off runs' files)
 make targets         # the targets that the sign-off command does not measure
 make ir-flat         # static IR drop of the assembled block, split between the levels
-make scan-part scan-top eq-part eq-top   # scan shift simulations and equivalence on the newest netlists
+make scan-part scan-top eq-part eq-top eq-top-bad   # scan shift simulations, equivalence and its planted fault
 ```
 
 The project needs the installed tools listed in tools/README.rst, the ASAP7 platform of OpenROAD-flow-scripts
