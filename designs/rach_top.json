@@ -29,7 +29,7 @@
     "rtl/rach_reset_sync.sv",
     "rtl/rach_result_format.sv",
     "rtl/rach_result_queue.sv",
-    "rtl/rach_search_ctrl.sv",
+    "rtl/rach_search_scheduler.sv",
     "rtl/rach_stream_slice.sv",
     "rtl/rach_sync2.sv",
     "rtl/rach_window_queue.sv",

@@ -1,4 +1,4 @@
-// Two-flop synchronizer for a level that changes slowly.
+// Two-flop synchronizer for toggles and levels, which may miss a pulse shorter than a destination cycle.
 module rach_sync2 (
   input  logic clk,
   input  logic rst_n,

@@ -183,7 +183,7 @@ module rach_top
 
   assign result_push = cfar_res_valid & cfar_res_ready;
 
-  rach_search_ctrl u_search_ctrl (
+  rach_search_scheduler u_search_scheduler (
     .clk              (clk),
     .rst_n            (arm_rst_n),
     .desc_valid       (desc_head_valid),

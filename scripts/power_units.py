@@ -31,7 +31,7 @@ PART_UNITS = [
 TOP_UNITS = [
     ("stream slices", r"u_slice\d\."),
     ("resets", r"u_reset_sync\.|u_arm_reset_sync\.|u_reset_pipe\."),
-    ("search control", r"u_search_ctrl\."),
+    ("search control", r"u_search_scheduler\."),
     ("chain pipes", r"u_chain_pipe\."),
     ("energy store", r"u_cfar\.u_store\."),
     ("noise mean", r"u_cfar\.u_noise\."),

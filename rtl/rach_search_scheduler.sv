@@ -1,5 +1,5 @@
 // Start rule, bank turn and window bookkeeping of the searches.
-module rach_search_ctrl
+module rach_search_scheduler
   import rach_pkg::*;
 (
   input  logic        clk,
