@@ -54,8 +54,7 @@ TOP_EQ_RESET := rst_n reg_rst_n
 TOP_EQ_RESET_CYCLES := 8
 
 # The top's run takes a netlist and the RTL folder that it was built from, by default the netlist of the newest
-# top stage and rtl/. Release 1.1's rebuilt base is TOP_EQ_NETLIST=$(BUILD)/base/rach_top/6_final.v with
-# TOP_EQ_RTL=$(BUILD)/base/src/rtl. Runs side by side need an EQ_ROOT each. The netlist is a prerequisite only
+# top stage and rtl/. Runs side by side need an EQ_ROOT each. The netlist is a prerequisite only
 # where it is written here, so no flow stage starts.
 TOP_EQ_NETLIST ?= $(TOP_CHECK_NETLIST)
 TOP_EQ_RTL ?= rtl
