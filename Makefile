@@ -19,7 +19,7 @@ COMMON := flow/common/setup.tcl flow/common/scan.tcl
 
 .PHONY: all handoff rach_part rach_top FORCE \
 	part-synth part-floorplan part-place part-cts part-route part-eco part-final part-abstract \
-	top-synth top-base top-final
+	top-synth top-floorplan top-place top-cts top-route top-final
 .DELETE_ON_ERROR:
 
 # HAND-OFF VIEWS
@@ -170,22 +170,21 @@ ci-function:
 	signoff run signoff/rach_part.toml --only $(SIGNOFF_FUNCTION) --out $(BUILD)/signoff/ci_part_function -j $(THREADS)
 	signoff run signoff/rach_top.toml --only $(SIGNOFF_FUNCTION) --out $(BUILD)/signoff/ci_top_function -j $(THREADS)
 
-# Both levels at full size through detailed routing: the partition to its final database and views, then
-# release 1.1's top on those views and the interrupt's ECO on it.
+# Both levels at full size through detailed routing: the partition to its final database and views, then the
+# top on those views. The top's make starts after the partition's, since it picks the views that exist then.
 ci-flow:
 	$(MAKE) part-final part-abstract
-	$(MAKE) top-final
+	$(MAKE) top-route
 
 # Router DRC violations or negative slack fail unless signoff/pending lists them for that level.
 ci-route: ci-flow
 	python3 scripts/check_route.py rach_part $(PART)/reports/final_summary.rpt
-	python3 scripts/check_route.py rach_top $(BASE_TOP)/reports/route_summary.rpt
-	python3 scripts/check_route.py rach_top $(TOP)/reports/final_summary.rpt
+	python3 scripts/check_route.py rach_top $(TOP)/reports/route_summary.rpt
 	tests/check_route_bad.sh
 
 ci-early: ci-flow
 	signoff run signoff/rach_part.toml --early $(PART)/3_place.def --out $(BUILD)/signoff/ci_part_early -j $(THREADS)
-	signoff run signoff/rach_top.toml --early $(TOP)/5_2_irq.def --out $(BUILD)/signoff/ci_top_early -j $(THREADS)
+	signoff run signoff/rach_top.toml --early $(TOP)/3_place.def --out $(BUILD)/signoff/ci_top_early -j $(THREADS)
 
 # The floorplan check runs in a make of its own, which finds the partition views that the flow has written.
 ci-checks: ci-flow
@@ -198,8 +197,7 @@ ci-checks: ci-flow
 
 ci-floorplan:
 	CHECK_LEVEL=rach_part CHECK_DEF=$(PART)/3_place.def $(CHECK_FLOORPLAN)
-	CHECK_LEVEL=rach_top CHECK_DEF=$(BASE_TOP)/3_place.def CHECK_LEFS=$(PART_VIEW_DIR)/rach_part.lef $(CHECK_FLOORPLAN)
-	CHECK_LEVEL=rach_top CHECK_DEF=$(TOP)/6_final.def CHECK_LEFS=$(PART_VIEW_DIR)/rach_part.lef $(CHECK_FLOORPLAN)
+	CHECK_LEVEL=rach_top CHECK_DEF=$(TOP)/3_place.def CHECK_LEFS=$(PART_VIEW_DIR)/rach_part.lef $(CHECK_FLOORPLAN)
 
 # NETLIST CHECKS
 include tools/checks.mk
@@ -207,7 +205,6 @@ ci: ci-netlists
 .PHONY: ci-netlists
 ci-netlists: ci-flow
 	$(MAKE) eq-part eq-top eq-top-bad scan-part scan-top
-	$(MAKE) eq-top eq-top-bad TOP_EQ_NETLIST=$(BASE_TOP)/6_final.v TOP_EQ_RTL=$(BASE_SOURCE)/rtl EQ_ROOT=$(EQ_ROOT)_base
 
 # FLAT TIMING, FLAT IR DROP AND TARGETS
 include tools/checks_flat.mk

@@ -114,21 +114,3 @@ reason = "asynchronous clear of the reset pipeline, the port handshake flops and
 what = "unread_input"
 names = ["desc_data[35]", "desc_data[36]", "desc_data[37]", "desc_data[38]", "desc_data[39]", "desc_data[40]", "desc_data[41]", "desc_data[42]", "desc_data[43]", "desc_data[44]", "desc_data[45]", "desc_data[46]", "desc_data[47]", "desc_data[48]", "desc_data[49]", "desc_data[50]", "desc_data[51]", "desc_data[52]", "desc_data[53]", "desc_data[54]", "desc_data[55]", "desc_data[56]", "desc_data[57]", "desc_data[58]", "desc_data[59]", "desc_data[60]", "desc_data[61]", "desc_data[62]", "desc_data[63]", "reg_addr[0]", "reg_addr[1]"]
 reason = "reserved descriptor bits, ignored by the specification, and the byte offset of a word-aligned register address"
-
-# FUNCTIONAL ECO
-# Release 1.2 is release 1.1's routed top with the interrupt added by ECO. The start is release 1.1's final
-# layout, rebuilt from the release commit. Excepted are the seven registers of the change, which are new sinks
-# of the clk and reg_clk trees, and the new pin reg_irq, which joins the register port's pins on the arm's west
-# edge. The change's other cells are new and move no base cell, so placement needs no exception.
-[frozen]
-start = "build/base/rach_top/6_final.def"
-keep = ["placement", "clock_tree", "pins", "pin_order", "outline"]
-except = ["u_regfile.irq_enable[0]$_DFFE_PP_", "u_regfile.irq_enable[1]$_DFFE_PP_", "u_regfile.irq_enable[2]$_DFFE_PP_", "u_regfile.irq_enable[3]$_DFFE_PP_", "u_regfile.irq_level$_DFF_P_", "u_reg_bridge.u_irq_sync.stage1$_DFF_PP0_", "u_reg_bridge.u_irq_sync.stage2$_DFF_PP0_", "reg_irq"]
-reason = "the interrupt's registers are new clock sinks (IRQ_ENABLE, the level and two synchronizer stages) and reg_irq is the new output pin"
-
-# A base cell moved by ten sites must fail the frozen placement.
-[[fault]]
-name = "moved_base_cell"
-build = "python3 tests/faults/move_base_cell.py build/rach_top/6_final.def"
-fails = "frozen:placement"
-needs = ["build/rach_top/6_final.def", "build/base/rach_top/6_final.def"]

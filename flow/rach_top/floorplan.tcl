@@ -197,23 +197,33 @@ place_south_row [stream_pins 1] M5 [expr {$spine_center + 1.5}] 6
 place_south_row [stream_pins 3] M7 [expr {$spine_center + 1.5}] 4
 
 # Descriptors, results, registers and scan use the arm's west edge, the register port at the north end
-# beside the register file and scan at the south end toward the partitions.
-set arm_height [expr {$core_top - $arm_south}]
-proc west_range {from to} {
-  global arm_south arm_height
-  return [format "left:%.3f-%.3f" [expr {$arm_south + $from * $arm_height}] [expr {$arm_south + $to * $arm_height}]]
+# beside the register file and scan at the south end toward the partitions. The SoC's floorplan holds these
+# pins where release 1.1 put them, so each group starts at that height and its pins stand four M4 tracks
+# apart, so that the pins of a bus do not crowd the first cells behind them. reg_irq, added in release 1.2,
+# follows the register port's last pin.
+proc place_west_column {pins y_start tracks} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set grid [$block findTrackGrid [[[ord::get_db] getTech] findLayer M4]]
+  lassign [$grid getGridY] track_offset second_track
+  set track_pitch [expr {$second_track - $track_offset}]
+  set track [expr {int(ceil(($y_start * $dbu - $track_offset) / $track_pitch))}]
+  foreach pin $pins {
+    set y [expr {double($track_offset + $track * $track_pitch) / $dbu}]
+    place_pin -pin_name $pin -layer M4 -location [list 0 [format %.3f $y]] -pin_size {0.084 0.024} \
+      -force_to_die_boundary -placed_status
+    incr track $tracks
+  }
 }
+
 set scan_pins [list scan_en scan_mode {*}[bus_bits scan_in 36] {*}[bus_bits scan_out 36]]
 set result_pins [list {*}[bus_bits res_data 128] res_valid res_ready]
 set descriptor_pins [list {*}[bus_bits desc_data 64] desc_valid desc_ready]
 set register_pins [list reg_clk reg_rst_n reg_req reg_we {*}[bus_bits reg_addr 12] {*}[bus_bits reg_wdata 32] \
-  reg_ack {*}[bus_bits reg_rdata 32]]
-set_io_pin_constraint -pin_names $scan_pins -region [west_range 0.03 0.22] -group -order
-set_io_pin_constraint -pin_names $result_pins -region [west_range 0.24 0.55] -group -order
-set_io_pin_constraint -pin_names $descriptor_pins -region [west_range 0.57 0.72] -group -order
-set_io_pin_constraint -pin_names $register_pins -region [west_range 0.74 0.97] -group -order
-# Four tracks apart, so that the pins of a bus do not crowd the first cells behind them.
-place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} -min_distance 4 -min_distance_in_tracks \
-  -exclude top:* -exclude right:* -exclude bottom:* -exclude [format "left:0-%.3f" $arm_south]
+  reg_ack {*}[bus_bits reg_rdata 32] reg_irq]
+place_west_column $scan_pins 365.340 4
+place_west_column $result_pins 397.404 4
+place_west_column $descriptor_pins 447.708 4
+place_west_column $register_pins 473.436 4
 
 save_stage 2_1_outline
