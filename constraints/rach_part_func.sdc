@@ -1,5 +1,6 @@
 # CLOCK
-create_clock -name clk -period 680 [get_ports clk]
+set clk_period 625
+create_clock -name clk -period $clk_period [get_ports clk]
 set_clock_uncertainty -setup 20 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 

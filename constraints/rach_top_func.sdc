@@ -1,5 +1,6 @@
 # CLOCKS
-create_clock -name clk -period 680 [get_ports clk]
+set clk_period 625
+create_clock -name clk -period $clk_period [get_ports clk]
 create_clock -name reg_clk -period 5000 [get_ports reg_clk]
 set_clock_uncertainty -setup 20 [get_clocks {clk reg_clk}]
 set_clock_uncertainty -hold 8 [get_clocks {clk reg_clk}]
@@ -47,7 +48,7 @@ set_input_delay {*}$outside -min 0 [get_ports res_ready]
 set_input_delay -clock clk 0 [get_ports rst_n]
 # rst_n is asserted asynchronously and released through a synchronizer in each clock domain, so its paths are
 # bounded to one clk period for skew and kept out of the hold check
-set_max_delay 680 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay $clk_period -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
 # Scan ports, which carry no functional data in this mode; a nominal delay keeps their paths timed
@@ -76,7 +77,7 @@ set_output_delay {*}$register_outside -min 0 [get_ports {reg_ack reg_rdata* reg_
 set_input_delay -clock reg_clk 0 [get_ports reg_rst_n]
 # reg_rst_n is asserted asynchronously and released through a synchronizer in each clock domain, so its paths are
 # bounded to one clk period for skew and kept out of the hold check
-set_max_delay 680 -ignore_clock_latency -from [get_ports reg_rst_n]
+set_max_delay $clk_period -ignore_clock_latency -from [get_ports reg_rst_n]
 set_false_path -hold -from [get_ports reg_rst_n]
 
 # Scan chain of the register clock
@@ -88,18 +89,18 @@ set_output_delay {*}$register_outside -min 0 [get_ports {scan_out[35]}]
 # REGISTER BRIDGE CROSSINGS
 # The toggles into the first synchronizer stages are asynchronous. Each is bounded to one clk period and kept out
 # of the hold check, so that the handshake's latency holds.
-set_max_delay 680 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_cells u_reg_bridge.u_request_sync.stage1*]
+set_max_delay $clk_period -ignore_clock_latency -from [get_clocks reg_clk] -to [get_cells u_reg_bridge.u_request_sync.stage1*]
 set_false_path -hold -from [get_clocks reg_clk] -to [get_cells u_reg_bridge.u_request_sync.stage1*]
-set_max_delay 680 -ignore_clock_latency -from [get_clocks clk] -to [get_cells {u_reg_bridge.u_answer_sync.stage1* u_reg_bridge.u_ready_sync.stage1*}]
+set_max_delay $clk_period -ignore_clock_latency -from [get_clocks clk] -to [get_cells {u_reg_bridge.u_answer_sync.stage1* u_reg_bridge.u_ready_sync.stage1*}]
 set_false_path -hold -from [get_clocks clk] -to [get_cells {u_reg_bridge.u_answer_sync.stage1* u_reg_bridge.u_ready_sync.stage1*}]
 
 # The interrupt level into its first synchronizer stage is asynchronous as well, and is bounded the same way.
-set_max_delay 680 -ignore_clock_latency -from [get_clocks clk] -to [get_cells u_reg_bridge.u_irq_sync.stage1*]
+set_max_delay $clk_period -ignore_clock_latency -from [get_clocks clk] -to [get_cells u_reg_bridge.u_irq_sync.stage1*]
 set_false_path -hold -from [get_clocks clk] -to [get_cells u_reg_bridge.u_irq_sync.stage1*]
 
 # The holding registers are stable for at least two cycles of the receiving clock before it loads them, once the
 # toggle has passed its synchronizer. Each path is bounded to one clk period and kept out of the hold check.
-set_max_delay 680 -ignore_clock_latency -from [get_cells u_reg_bridge.hold_*] -to [get_clocks clk]
+set_max_delay $clk_period -ignore_clock_latency -from [get_cells u_reg_bridge.hold_*] -to [get_clocks clk]
 set_false_path -hold -from [get_cells u_reg_bridge.hold_*] -to [get_clocks clk]
-set_max_delay 680 -ignore_clock_latency -from [get_cells u_reg_bridge.read_hold*] -to [get_clocks reg_clk]
+set_max_delay $clk_period -ignore_clock_latency -from [get_cells u_reg_bridge.read_hold*] -to [get_clocks reg_clk]
 set_false_path -hold -from [get_cells u_reg_bridge.read_hold*] -to [get_clocks reg_clk]

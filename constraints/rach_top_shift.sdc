@@ -74,20 +74,23 @@ set_max_delay 10000 -ignore_clock_latency -from [get_ports reg_rst_n]
 set_false_path -hold -from [get_ports reg_rst_n]
 
 # REGISTER BRIDGE CROSSINGS
+set functional_period 625
 # The crossings stay asynchronous in shift mode, where the answer and ready synchronizers' scan flops still time
-# their data input. The toggles into those first stages are bounded to 680 ps as in functional mode and kept out
-# of the hold check. The request synchronizer has an asynchronous clear, so its first stage takes its data
-# through a scan multiplexer, which shift mode holds on the scan input: no path from reg_clk reaches it.
-set_max_delay 680 -ignore_clock_latency -from [get_clocks clk] -to [get_cells {u_reg_bridge.u_answer_sync.stage1* u_reg_bridge.u_ready_sync.stage1*}]
+# their data input. The toggles into those first stages are bounded to one functional clk period, as in
+# functional mode, and kept out of the hold check. The request synchronizer has an asynchronous clear, so its
+# first stage takes its data through a scan multiplexer, which shift mode holds on the scan input: no path from
+# reg_clk reaches it.
+set_max_delay $functional_period -ignore_clock_latency -from [get_clocks clk] -to [get_cells {u_reg_bridge.u_answer_sync.stage1* u_reg_bridge.u_ready_sync.stage1*}]
 set_false_path -hold -from [get_clocks clk] -to [get_cells {u_reg_bridge.u_answer_sync.stage1* u_reg_bridge.u_ready_sync.stage1*}]
 
 # The interrupt synchronizer's first stage is bounded as the answer and ready synchronizers' are.
-set_max_delay 680 -ignore_clock_latency -from [get_clocks clk] -to [get_cells u_reg_bridge.u_irq_sync.stage1*]
+set_max_delay $functional_period -ignore_clock_latency -from [get_clocks clk] -to [get_cells u_reg_bridge.u_irq_sync.stage1*]
 set_false_path -hold -from [get_clocks clk] -to [get_cells u_reg_bridge.u_irq_sync.stage1*]
 
 # The holding registers are stable for at least two cycles of the receiving clock before it loads them, once the
-# toggle has passed its synchronizer. Each path is bounded to 680 ps and kept out of the hold check.
-set_max_delay 680 -ignore_clock_latency -from [get_cells u_reg_bridge.hold_*] -to [get_clocks clk]
+# toggle has passed its synchronizer. Each path is bounded to one functional clk period and kept out of the hold
+# check.
+set_max_delay $functional_period -ignore_clock_latency -from [get_cells u_reg_bridge.hold_*] -to [get_clocks clk]
 set_false_path -hold -from [get_cells u_reg_bridge.hold_*] -to [get_clocks clk]
-set_max_delay 680 -ignore_clock_latency -from [get_cells u_reg_bridge.read_hold*] -to [get_clocks reg_clk]
+set_max_delay $functional_period -ignore_clock_latency -from [get_cells u_reg_bridge.read_hold*] -to [get_clocks reg_clk]
 set_false_path -hold -from [get_cells u_reg_bridge.read_hold*] -to [get_clocks reg_clk]

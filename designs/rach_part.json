@@ -18,8 +18,8 @@
   "clocks": [
     {
       "port": "clk",
-      "period_ns": 0.68,
-      "target_ns": 0.68
+      "period_ns": 0.625,
+      "target_ns": 0.625
     }
   ],
   "reset": {
