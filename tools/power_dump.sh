@@ -12,6 +12,33 @@ if [ "$(basename "$dump_list")" != power_dump_vars.svh ]; then
   exit 1
 fi
 
+# CLOCK PERIOD
+# The workload runs at the main clock of the design description that the sign-off command reads, so that the
+# dump and the command's power tables describe the same period.
+design=designs/rach_top.json
+period_ns=$(python3 -c '
+import json, sys
+clocks = [clock for clock in json.load(open(sys.argv[1]))["clocks"] if clock.get("port") == "clk"]
+period = float(clocks[0]["period_ns"]) if len(clocks) == 1 else 0
+if not period > 0:
+    sys.exit(1)
+print(period)' "$design" 2>/dev/null)
+if [ -z "$period_ns" ]; then
+  echo "power dump: FAIL, no single clk period in $design"
+  exit 1
+fi
+echo "power dump: clk period $(echo "$period_ns" | awk '{ printf "%g", $1 * 1000 }') ps from $design"
+
+# The bench runs at a 1 ps step, where a half period of 312.5 ps becomes 313 ps
+half_ps=$(echo "$period_ns" | awk '{
+  half = $1 * 500
+  off = half - int(half + 0.5)
+  if (off > 1e-6 || off < -1e-6) printf "%d", int(half + 0.5)
+}')
+if [ -n "$half_ps" ]; then
+  echo "power dump: the 1 ps step rounds the clk half period to $half_ps ps"
+fi
+
 # SOURCES
 # Packages come first, then every other RTL file. The kit's cell models give the clock gate cell.
 {
@@ -33,7 +60,7 @@ log=$out/workload.log
 poppy sim -f "$out/files.f" -v "$cell_models" "$source_dir/sim/fakeram_256x128.sv" \
   "$source_dir/tb/rach_tb_pkg.sv" "$source_dir/tb/rach_tb.sv" sim/rach_power_dump.sv -I "$(dirname "$dump_list")" \
   --top rach_tb --top rach_power_dump --timescale 1ps/1ps --threads 4 --build-threads 4 --seed 1 \
-  +test=workload +period_ns=0.68 +cases="$source_dir/tests/cases" +vcd_arrays +power_vcd="$vcd" > "$log" 2>&1
+  +test=workload +period_ns="$period_ns" +cases="$source_dir/tests/cases" +vcd_arrays +power_vcd="$vcd" > "$log" 2>&1
 status=$?
 grep -E '^(BENCH|FIGURE)' "$log"
 

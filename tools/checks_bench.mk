@@ -1,0 +1,34 @@
+# BENCH AT 680 PS
+# The sign-off command runs the bench at the designs' clock period. The runs that cover the registers, the
+# interrupt and the resets run again here at 680 ps, the period of the 1.47 GHz part, so that the register
+# crossing is also seen at that part's clock ratio.
+BENCH_680_DIR := $(BUILD)/bench_680
+BENCH_680_PERIOD := 0.68
+BENCH_680_RUNS := "+test=regs" "+test=regs +reg_period_ns=2" "+test=tlast" "+test=energy" "+test=seqcommit" \
+	"+test=backpressure +seed=2" "+test=reset_main" "+test=reset_reg" "+test=reset_both"
+
+.PHONY: bench-680 bench-680-bad
+
+bench-680:
+	tools/bench_period.sh $(BENCH_680_DIR) $(BENCH_680_PERIOD) tests/cases $(BENCH_680_RUNS)
+
+# FAILING INPUT
+# A copy of the cases in which the second expected beat of case traffic has its last digit changed. The regs
+# run on that copy must fail on exactly that beat.
+BENCH_680_BAD_DIR := $(BUILD)/bench_680_bad
+BENCH_680_BAD_REASON := BENCH FAIL regs: result beat 1 (window 0, beat 1 of it) differs from expect.hex of case traffic
+
+bench-680-bad:
+	rm -rf $(BENCH_680_BAD_DIR)
+	mkdir -p $(BENCH_680_BAD_DIR)
+	cp -R tests/cases $(BENCH_680_BAD_DIR)/cases
+	awk 'NR == 2 { last = substr($$0, length($$0)); $$0 = substr($$0, 1, length($$0) - 1) (last == "0" ? "1" : "0") } \
+	  { print }' tests/cases/traffic/expect.hex > $(BENCH_680_BAD_DIR)/cases/traffic/expect.hex
+	@if cmp -s tests/cases/traffic/expect.hex $(BENCH_680_BAD_DIR)/cases/traffic/expect.hex; then \
+	  echo "bench-680-bad: FAIL, the copy of the cases was not changed"; exit 1; fi
+	@tools/bench_period.sh $(BENCH_680_BAD_DIR)/run $(BENCH_680_PERIOD) $(BENCH_680_BAD_DIR)/cases "+test=regs" \
+	  > $(BENCH_680_BAD_DIR)/check.log 2>&1; status=$$?; cat $(BENCH_680_BAD_DIR)/check.log; \
+	if [ $$status -ne 1 ]; then echo "bench-680-bad: FAIL, expected exit 1, got $$status"; exit 1; fi; \
+	if ! grep -q '^FAIL  +test=regs .*$(BENCH_680_BAD_REASON)' $(BENCH_680_BAD_DIR)/check.log; then \
+	  echo "bench-680-bad: FAIL, the regs run did not fail on the changed beat"; exit 1; fi; \
+	echo "bench-680-bad: PASS, the changed beat fails the regs run"
