@@ -212,6 +212,7 @@ ci-netlists: ci-flow
 # FLAT TIMING, FLAT IR DROP AND TARGETS
 include tools/checks_flat.mk
 include tools/checks_ir.mk
+include tools/checks_bench.mk
 
 # POWER BY UNIT
 # The sign-off runs' power tables grouped by unit and kind, with the register loads of an RTL run of the bench
@@ -277,6 +278,7 @@ SIGNOFF_STEPS := \
 	"$(MAKE) ir-flat-bad" \
 	"$(MAKE) targets" \
 	"$(MAKE) power-units power-units-bad" \
+	"$(MAKE) bench-680 bench-680-bad" \
 	"$(MAKE) scan-part scan-top" \
 	"$(MAKE) eq-part eq-top eq-top-bad" \
 	"scripts/xcheck.sh"
