@@ -252,6 +252,32 @@ power-units-bad:
 	tests/power_units_bad.sh $(POWER_DIR)/bad $(POWER_NETLISTS)/rach_part/6_final.v \
 		$(POWER_SIGNOFF)/rach_part/power/instances.tsv $(call power_inputs,rach_part)
 
+# TIMING BY UNIT
+# The failing setup endpoints of one stage's database by unit and kind, with each unit's area and power, such
+# as make timing-units LEVEL=rach_part STAGE=3_place. The database is read where it stands and is no
+# prerequisite, so this never starts a layout stage. The session's own files stay in the level's units folder.
+LEVEL ?= rach_part
+STAGE ?= 3_place
+UNITS_THREADS ?= 4
+UNITS_DB ?= $(BUILD)/$(LEVEL)/$(STAGE).odb
+UNITS_DIR = $(BUILD)/$(LEVEL)/units/$(STAGE)
+UNITS_REPORT = $(BUILD)/$(LEVEL)/reports/units_$(STAGE).txt
+UNITS_SDC_rach_part := $(PART_SDC)
+UNITS_SDC_rach_top := $(TOP_SDC)
+
+.PHONY: timing-units
+
+timing-units: THREADS = $(UNITS_THREADS)
+timing-units:
+	@mkdir -p $(UNITS_DIR) $(dir $(UNITS_REPORT)) && rm -f $(UNITS_REPORT)
+	UNITS_LEVEL=$(LEVEL) UNITS_DB=$(UNITS_DB) UNITS_SDC=$(UNITS_SDC_$(LEVEL)) UNITS_OUT=$(UNITS_DIR) \
+	ABSTRACT_DIR=$(PART_VIEW_DIR) PNR_THREADS=$(UNITS_THREADS) \
+	$(call lay_out,scripts/timing_units.tcl,$(UNITS_DIR)/session.log) || { tail -3 $(UNITS_DIR)/session.log; exit 1; }
+	python3 scripts/timing_units.py --stage $(STAGE) $(UNITS_DIR) > $(UNITS_REPORT).new || \
+		{ cat $(UNITS_REPORT).new; exit 1; }
+	mv $(UNITS_REPORT).new $(UNITS_REPORT)
+	@grep '^WNS' $(UNITS_REPORT)
+
 # SIGN-OFF
 # Rebuilds every level to GDS and writes the hand-off folder, then runs the sign-off command on the partition and
 # then the top (one whole run at a time, since each needs up to 36 GB), then the own checks. Every step runs even
