@@ -42,7 +42,7 @@ read_rtl -top $top {*}$blackboxes {*}[split $::env(SYNTH_SOURCES)]
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
 # BUILD
-synthesize
+synthesize -effort high
 
 # REPORTS
 report_results > $report_dir/synth_results.rpt
