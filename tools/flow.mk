@@ -18,6 +18,9 @@ clock_tree_args = -max_skew $(1)
 # such command, and the scripts leave the layers to the router without it.
 net_layer_command := set_net_routing -layers
 
+# $(effort_command): the layout tool's effort for every stage, given to each session through EFFORT_COMMAND
+effort_command := set_effort high
+
 # Both enter the stamps, so a new version reruns the stages that it drives
 SYNTH_COMMAND := $(SYNTH_VERSION) threads $(THREADS)
-LAYOUT_COMMAND := $(LAYOUT_VERSION) threads $(THREADS)
+LAYOUT_COMMAND := $(LAYOUT_VERSION) threads $(THREADS) $(effort_command)
