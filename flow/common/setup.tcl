@@ -292,3 +292,12 @@ proc touched_nets {snapshot} {
   }
   return $touched
 }
+
+# EFFORT
+# The layout tool's own effort setting, where it has one, comes from the environment. It is not kept in the
+# database, so every stage sets it again. At 625 ps the tree's repair at the higher effort closed the
+# partition's placed paths, which the default left 13 ps short.
+set effort_command [flow_option EFFORT_COMMAND]
+if {$effort_command ne ""} {
+  {*}$effort_command
+}
