@@ -27,6 +27,36 @@ foreach inst [$block getInsts] {
 }
 puts "regions: [llength [$sum_group getInsts]] cells of the chain sum held where the spine enters the arm"
 
+# SEARCH CONTROL REGION
+# The scheduler's start, bank and release registers drive the control pins of all four partitions, whose
+# input budget leaves the top 180 ps after the clock. Placed with the scheduler in the arm they stood about
+# 300 um from the south pair's pins and missed by up to 100 ps at 625 ps after the tree. They are held in the
+# spine at the mean height of the partitions' control pins, and the scheduler's logic reaches them with a
+# whole cycle. None of them is read inside the scheduler but tail_start's own source, head_start.
+set control_heights {}
+foreach part {u_part_sw u_part_se u_part_nw u_part_ne} {
+  set pin_box [[[$block findInst $part] findITerm bank_release] getBBox]
+  lappend control_heights [expr {([$pin_box yMin] + [$pin_box yMax]) / 2.0}]
+}
+set control_y [expr {[tcl::mathop::+ {*}$control_heights] / [llength $control_heights]}]
+set control_region [odb::dbRegion_create $block search_control]
+$control_region setRegionType INCLUSIVE
+odb::dbBox_create $control_region [um_to_dbu $spine_west] [expr {int($control_y) - [um_to_dbu 1.08]}] \
+  [um_to_dbu $spine_east] [expr {int($control_y) + [um_to_dbu 1.08]}]
+set control_group [odb::dbGroup_create $control_region search_control]
+foreach name {head_start tail_start search_bank bank_release} {
+  foreach inst [$block getInsts] {
+    if {[string match "u_search_scheduler.${name}\$*" [$inst getName]]} {
+      $control_group addInst $inst
+    }
+  }
+}
+if {[llength [$control_group getInsts]] != 4} {
+  error "place: found [llength [$control_group getInsts]] of the scheduler's four partition control registers"
+}
+puts [format "regions: the scheduler's partition control registers held in the spine at y %.2f um" \
+  [expr {$control_y / [$block getDbUnitsPerMicron]}]]
+
 # GLOBAL PLACEMENT
 # Spine and arm are little used, and a lower target spreads the CFAR's clusters, which also lowers their
 # local supply current.
