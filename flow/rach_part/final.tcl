@@ -7,11 +7,12 @@ set_propagated_clock [all_clocks]
 
 # THRESHOLD SWAPS ON EXTRACTED WIRES
 # The rerouted block is timed on its own extraction, and late paths get faster cells of the same
-# footprint, which keep every wire.
+# footprint, which keep every wire. They aim 5 ps past zero, because flat timing reads a partition's paths
+# a few picoseconds worse than the partition's own timing does.
 foreach corner $signoff_corners {
   read_spef -corner $corner $build_dir/5_1_eco.spef
 }
-repair_timing -setup -sequence vt_swap
+repair_timing -setup -sequence vt_swap -setup_margin $final_setup_margin
 
 # SLEW ON EXTRACTED WIRES
 # A net that the reroute has lengthened can come out over the kit's 320 ps slew limit. Its driver goes to SLVT

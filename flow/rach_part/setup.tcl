@@ -15,6 +15,7 @@ set max_layer M5
 set hold_margin 10
 set hold_pad_cell BUFx2_ASAP7_75t_R
 set hold_pad_reserve 30
+set final_setup_margin 5
 # Percent of each slew limit that the repairs on global routes and in the ECO keep in hand.
 set route_slew_margin 20
 
