@@ -57,7 +57,7 @@ part-abstract: $(PART)/rach_part.lef $(foreach corner,ss tt ff,$(PART)/rach_part
 # The clock tree's skew bound is in ps.
 PART_CLOCK_ARGS := $(call clock_tree_args,20)
 PART_ENV := BUILD_DIR=$(PART) SDC_FILE=$(PART_SDC) NETLIST=$(PART)/1_synth.v PNR_THREADS=$(THREADS) \
-	CTS_ARGS="$(PART_CLOCK_ARGS)" EFFORT_COMMAND="$(effort_command)"
+	CTS_ARGS="$(PART_CLOCK_ARGS)" EFFORT_COMMAND="$(part_effort_command)"
 
 $(PART)/1_synth.sha: FORCE
 	$(call stamp,$(PART_RTL) $(PART_SDC) tools/synth.tcl,$(SYNTH_COMMAND))

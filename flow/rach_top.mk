@@ -30,7 +30,7 @@ PART_CLOCK_LATENCY ?=
 TOP_CLOCK_ARGS := $(call clock_tree_args,20)
 TOP_ENV := BUILD_DIR=$(TOP) SDC_FILE=$(TOP_SDC) NETLIST=$(TOP)/1_synth.v ABSTRACT_DIR=$(PART_VIEW_DIR) \
 	PNR_THREADS=$(THREADS) CTS_ARGS="$(TOP_CLOCK_ARGS)" NET_LAYER_COMMAND="$(net_layer_command)" \
-	EFFORT_COMMAND="$(effort_command)" PART_CLOCK_LATENCY=$(PART_CLOCK_LATENCY)
+	EFFORT_COMMAND="$(top_effort_command)" PART_CLOCK_LATENCY=$(PART_CLOCK_LATENCY)
 TOP_STAGE_INPUTS := $(PART_VIEWS) $(TOP_SDC) $(COMMON) $(TOP_SCRIPTS)
 
 .PHONY: top-synth top-abstract top-floorplan top-place top-cts top-route top-eco top-final top-gds top-ir top-picture
