@@ -252,6 +252,25 @@ power-units-bad:
 	tests/power_units_bad.sh $(POWER_DIR)/bad $(POWER_NETLISTS)/rach_part/6_final.v \
 		$(POWER_SIGNOFF)/rach_part/power/instances.tsv $(call power_inputs,rach_part)
 
+# SCAN PORTS
+# The structure behind the setup false paths on the top's scan ports in functional mode: every scan_in cone ends
+# at scan inputs that scan_en switches off, and every scan_out port is driven by a flop, on both levels' final
+# netlists. The netlists are read where they stand and are no prerequisites, so this never starts a layout stage.
+SCAN_PORTS_PART ?= $(PART)/6_final.v
+SCAN_PORTS_TOP ?= $(TOP)/6_final.v
+SCAN_PORTS_DIR ?= $(BUILD)/scan_ports
+
+.PHONY: scan-ports scan-ports-bad
+
+scan-ports:
+	python3 scripts/scan_ports.py $(SCAN_PORTS_PART) $(SCAN_PORTS_TOP)
+
+# FAILING INPUTS
+# Copies of the netlists with a scan input on a gate and on a flop's data pin, a gate in front of a scan output,
+# and the scan enables taken from scan_mode
+scan-ports-bad:
+	tests/scan_ports_bad.sh $(SCAN_PORTS_DIR)/bad $(SCAN_PORTS_PART) $(SCAN_PORTS_TOP)
+
 # TIMING BY UNIT
 # The failing setup endpoints of one stage's database by unit and kind, with each unit's area and power, such
 # as make timing-units LEVEL=rach_part STAGE=3_place. The database is read where it stands and is no
