@@ -52,7 +52,7 @@ part-cts: $(PART)/4_cts.odb
 part-route: $(PART)/5_route.odb $(PART)/route.png
 part-eco: $(PART)/5_1_eco.odb
 part-final: $(PART)/6_final.def $(PART)/6_final.gds
-part-abstract: $(PART)/rach_part.lef $(foreach corner,ss tt ff,$(PART)/rach_part_$(corner).lib)
+part-abstract: $(PART)/rach_part.lef $(foreach corner,ss tt ff,$(PART)/rach_part_$(corner).lib $(PART)/rach_part_$(corner)_clock.txt)
 
 # The clock tree's skew bound is in ps.
 PART_CLOCK_ARGS := $(call clock_tree_args,20)
@@ -124,13 +124,13 @@ $(PART)/rach_part_abstract.sdc: $(PART_SDC)
 $(PART)/abstract.sha: $(PART)/6_final.odb $(PART)/6_final.spef $(PART)/rach_part_abstract.sdc FORCE
 	$(call stamp,$(filter-out FORCE,$^) flow/common/setup.tcl flow/rach_part/setup.tcl flow/rach_part/abstract.tcl,$(LAYOUT_COMMAND))
 
-$(PART)/rach_part.lef $(PART)/rach_part_ss.lib &: $(PART)/abstract.sha
+$(PART)/rach_part.lef $(PART)/rach_part_ss.lib $(PART)/rach_part_ss_clock.txt &: $(PART)/abstract.sha
 	$(PART_ENV) VIEW_CORNER=SS VIEW_LEF=1 $(call lay_out,flow/rach_part/abstract.tcl,$(PART)/abstract_ss.log)
 
-$(PART)/rach_part_tt.lib: $(PART)/abstract.sha
+$(PART)/rach_part_tt.lib $(PART)/rach_part_tt_clock.txt &: $(PART)/abstract.sha
 	$(PART_ENV) VIEW_CORNER=TT VIEW_LEF=0 $(call lay_out,flow/rach_part/abstract.tcl,$(PART)/abstract_tt.log)
 
-$(PART)/rach_part_ff.lib: $(PART)/abstract.sha
+$(PART)/rach_part_ff.lib $(PART)/rach_part_ff_clock.txt &: $(PART)/abstract.sha
 	$(PART_ENV) VIEW_CORNER=FF VIEW_LEF=0 $(call lay_out,flow/rach_part/abstract.tcl,$(PART)/abstract_ff.log)
 
 # TOP STAGES
@@ -205,6 +205,7 @@ ci: ci-netlists
 .PHONY: ci-netlists
 ci-netlists: ci-flow
 	$(MAKE) eq-part eq-top eq-top-bad scan-part scan-top
+	$(MAKE) scan-ports scan-ports-bad SCAN_PORTS_PART=$(PART_CHECK_NETLIST) SCAN_PORTS_TOP=$(TOP_CHECK_NETLIST)
 
 # FLAT TIMING, FLAT IR DROP AND TARGETS
 include tools/checks_flat.mk
@@ -297,6 +298,23 @@ timing-units:
 	mv $(UNITS_REPORT).new $(UNITS_REPORT)
 	@grep '^WNS' $(UNITS_REPORT)
 
+# PINS AGAINST RELEASE 1.2
+# The SoC's floorplan holds the top's pins where release 1.2 put them. The sign-off command's frozen group, with
+# only pins, pin order and outline kept, compares this build's final top DEF with release 1.2's, which
+# RELEASE_1_2_DEF names (built from commit 12112d4). Its configuration is the top's own with that table added,
+# written under build/ at run time, so that the regular runs carry no frozen table.
+RELEASE_1_2_DEF ?=
+PINS_CONFIG := $(BUILD)/pins_1_2/rach_top.toml
+
+.PHONY: pins-1.2
+pins-1.2:
+	@test -r "$(RELEASE_1_2_DEF)" || { echo "pins-1.2: name release 1.2's final top DEF as RELEASE_1_2_DEF"; exit 2; }
+	@mkdir -p $(dir $(PINS_CONFIG))
+	{ cat signoff/rach_top.toml; printf '\n[frozen]\nstart = "%s"\nkeep = ["pins", "pin_order", "outline"]\n' \
+	  "$(abspath $(RELEASE_1_2_DEF))"; printf 'reason = "%s"\n' \
+	  "the top is built again at 625 ps and keeps release 1.2's pins and outline"; } > $(PINS_CONFIG)
+	signoff run $(PINS_CONFIG) --only frozen --out $(BUILD)/signoff/pins_1_2 -j 4
+
 # SIGN-OFF
 # Rebuilds every level to GDS and writes the hand-off folder, then runs the sign-off command on the partition and
 # then the top (one whole run at a time, since each needs up to 36 GB), then the own checks. Every step runs even
@@ -322,6 +340,7 @@ SIGNOFF_STEPS := \
 	"$(MAKE) power-units power-units-bad" \
 	"$(MAKE) bench-680 bench-680-bad" \
 	"$(MAKE) scan-part scan-top" \
+	"$(MAKE) scan-ports scan-ports-bad" \
 	"$(MAKE) eq-part eq-top eq-top-bad" \
 	"scripts/xcheck.sh"
 

@@ -63,6 +63,12 @@ set_input_delay {*}$outside -max 10 [get_ports $clock_scan_in]
 set_input_delay {*}$outside -min 0 [get_ports $clock_scan_in]
 set_output_delay {*}$outside -max 10 [get_ports $clock_scan_out]
 set_output_delay {*}$outside -min 0 [get_ports $clock_scan_out]
+# With scan_en held low every scan flop and scan multiplexer takes its functional input, so nothing that enters on
+# scan_in reaches a register's next state, and scan_out serves only the shift mode. Their setup checks are false in this mode
+# (make scan-ports proves the structure on the final netlists); hold stays checked, and the shift mode times both.
+# At 625 ps the paths from the arm's west edge to the partitions' pins missed by up to 75 ps.
+set_false_path -setup -from [get_ports scan_in*]
+set_false_path -setup -to [get_ports scan_out*]
 
 # REG_CLK INTERFACES
 set register_outside [at_mean_arrival reg_clk]
