@@ -42,7 +42,7 @@ set_output_delay {*}$outside -min 0 [get_ports {win_ready* win_bad* smp_error}]
 # Energy chain across the spine. The earliest change is the head's fastest clock to output at FF, less the
 # spread between the taps (constraint budgets note).
 set_input_delay {*}$outside -max 200 [get_ports {nrg_in_data* nrg_in_valid}]
-set_input_delay {*}$outside -min 25 [get_ports {nrg_in_data* nrg_in_valid}]
+set_input_delay {*}$outside -min 30 [get_ports {nrg_in_data* nrg_in_valid}]
 set_output_delay {*}$outside -max 300 [get_ports {nrg_out_data* nrg_out_valid}]
 set_output_delay {*}$outside -min 0 [get_ports {nrg_out_data* nrg_out_valid}]
 
