@@ -16,7 +16,7 @@ ROUTED_VIEWS := $(PART)/rach_part.lef $(foreach corner,ss tt ff,$(PART)/rach_par
 PART_VIEW_SOURCE ?= $(if $(filter 4,$(words $(wildcard $(ROUTED_VIEWS)))),routed,placed)
 ifeq ($(PART_VIEW_SOURCE),routed)
 PART_VIEW_DIR := $(PART)
-PART_VIEWS := $(ROUTED_VIEWS)
+PART_VIEWS := $(ROUTED_VIEWS) $(foreach corner,ss tt ff,$(PART)/rach_part_$(corner)_clock.txt)
 PART_GDS := $(PART)/6_final.gds
 else
 PART_VIEW_DIR := $(TOP_ABSTRACT)

@@ -214,13 +214,19 @@ proc partition_clock_paths {corner {slew 20.0}} {
   return $paths
 }
 
-# The top's registers aim midway between the partition's earliest and latest paths, which holds the
-# spread over the registers of both levels least. PART_CLOCK_LATENCY (ps) can stand in for a view
-# without a tree.
+# The top's registers aim at the partition's mean register latency, which its abstract session writes
+# beside the view, so that the top's port budgets count from about the mean of the assembled block. At
+# 625 ps an aim midway between the partition's earliest and latest paths left the top's registers 10 ps
+# before that mean, and flat timing then missed a stream input by 8 ps that the top met by 7 ps. A view
+# without that figure takes the midway aim. PART_CLOCK_LATENCY (ps) can stand in for a view without a tree.
 proc partition_clock_latency {corner} {
   set given [flow_option PART_CLOCK_LATENCY]
   if {$given ne ""} {
     return $given
+  }
+  set mean_file $::env(ABSTRACT_DIR)/rach_part_[string tolower $corner]_clock.txt
+  if {[file exists $mean_file]} {
+    return [string trim [read_text $mean_file]]
   }
   lassign [partition_clock_paths $corner] early late
   return [expr {($early + $late) / 2.0}]
@@ -375,11 +381,40 @@ proc match_top_latency {corner refresh} {
     set step [expr {$previous - $shift}]
   }
 
+  # A whole buffer moves the registers by 16 to 19 ps, so the buffer at the head of the chain then takes the
+  # size and threshold voltage that come nearest to the aim.
   set chain [lmap inst [$block getInsts] {
     if {![string match htree_delay* [$inst getName]]} continue
     $inst getName
   }]
+  set sized ""
+  if {[llength $chain] > 0 && abs($wanted - $shift) > 2.0} {
+    set head [[lindex [lmap iterm [[[$tap findITerm Y] getNet] getITerms] {
+      if {[$iterm getIoType] ne "INPUT"} continue
+      set iterm
+    }] 0] getInst]
+    set best [[$head getMaster] getName]
+    set best_error [expr {abs($wanted - $shift)}]
+    foreach vt {SL L R} {
+      foreach size {x2 x3 x4 x5 x6f x8 x10 x12f} {
+        set master [[ord::get_db] findMaster BUF${size}_ASAP7_75t_$vt]
+        if {$master eq "NULL"} continue
+        $head swapMaster $master
+        {*}$refresh
+        set trial [expr {[clock_arrival_at $probe $corner] - $start}]
+        if {abs($wanted - $trial) < $best_error} {
+          set best [$master getName]
+          set best_error [expr {abs($wanted - $trial)}]
+        }
+      }
+    }
+    $head swapMaster [[ord::get_db] findMaster $best]
+    {*}$refresh
+    set shift [expr {[clock_arrival_at $probe $corner] - $start}]
+    set sized ", the first as $best"
+  }
+
   set_dont_touch [get_cells [list htree_top {*}$chain]]
-  puts [format "clock: %s off by %.1f ps, %d delay buffers added and %d removed for %.1f ps, %d in the chain" \
-    $corner $wanted $added $removed $shift [llength $chain]]
+  puts [format "clock: %s off by %.1f ps, %d delay buffers added and %d removed for %.1f ps, %d in the chain%s" \
+    $corner $wanted $added $removed $shift [llength $chain] $sized]
 }
