@@ -13,14 +13,18 @@ report_stage eco_before
 
 # REPAIR
 # The delay chain behind the top tap was sized on estimates, so it is trimmed again on extracted wires.
-# Setup is aimed a few ps past zero, since the cross-spine paths end within a few ps of it. Hold needs
-# only what the flat timing of both levels takes off, so its margin is half that of the earlier stages.
+# Setup is aimed 12 ps past zero, because flat timing counts the port budgets from the mean clock arrival
+# over the registers of both levels, and at 625 ps it read the top's port paths up to 8 ps worse than the
+# top's own timing did (res_ready into the result queue, whose registers stand 7 ps before that mean).
+# Hold needs only what the flat timing of both levels takes off, so its margin is half that of the earlier
+# stages.
+set eco_setup_margin 12
 set before [layout_snapshot]
 remove_fillers
 global_route -start_incremental
 match_top_latency SS {}
 repair_design_with_test_ports
-repair_timing -setup -setup_margin 5
+repair_timing -setup -setup_margin $eco_setup_margin
 repair_timing -hold -hold_margin [expr {$hold_margin / 2.0}]
 
 # Every cell that stood before the repair is locked, so legalizing moves only the cells that it added or
