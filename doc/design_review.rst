@@ -6,7 +6,9 @@ requirements and the plan. They worked concrete cases through it and reported th
 was then fixed. A second review of the settled interfaces found five more cases (rows A to E), and a review of the
 layouts of the first whole sign-off runs found four more (rows F to I). The trial layouts of the clock gates added
 for power showed two more (rows J and K). The plan of the interrupt added in release 1.2 by a functional ECO was
-reviewed in the same way and gave five serious cases (rows R1 to R5). The specification and the interface specification carry every fix below.
+reviewed in the same way and gave five serious cases (rows R1 to R5). The plan of the 1.6 GHz grade (release 1.3)
+gave five more, four of them serious (rows S1 to S5). The specification and the interface specification carry every
+fix below.
 
 The last column names the testbench run (``+test=NAME``), the reference model self-check (``model/test_model.py``)
 or the layout run that covers the case. Pass or fail of each run is recorded with the runs, not here.
@@ -247,3 +249,49 @@ or the layout run that covers the case. Pass or fail of each run is recorded wit
        bad, as a window of ``reg_clk`` edges.
      - The ``reg_irq`` monitor in every run, with each reset alone and both together while the interrupt is high
        (``+test=reset_main``, ``+test=reset_reg``, ``+test=reset_both``).
+   * - S1
+     - The grade had no need behind it: at 1,733.3 windows per second for each carrier, the 680 ps part already
+       serves 1,514 carriers at the 560-cycle bound, so a 1,300-carrier pool needed no faster clock, and a
+       fallback to "the shortest period that signs off" was tied to nothing.
+     - minor
+     - The grade serves a 1,600-carrier pool, which needs at most 644 ps at the bound. 625 ps keeps 3% in hand,
+       and a fallback above 644 ps is stated as not serving that pool.
+     - The specification's throughput table at both clocks (section Sizing and throughput), from the bench's
+       window time (533 cycles, the sign-off bench's figure at 625 ps).
+   * - S2
+     - The neighbour add's capture register ends both the cross-spine setup path (about -10 ps at 625 ps) and the
+       partition's worst hold path (+1.6 ps at FF). Moving its leaf earlier for hold costs about 11 ps of setup,
+       and the hold figure comes from a 0 ps minimum input budget while flat timing reads +70 ps.
+     - serious
+     - The leaf stays. The minimum input budget of ``nrg_in`` is derived from the head's earliest output at FF
+       less the spread of the pair's taps (30 ps, constraint budgets note), and both checks of the path are
+       judged together in flat timing.
+     - Flat timing's cross-spine rows at SS and FF (runs grade-1 with grade-3d: +54.3 ps setup at SS, +46.5 ps
+       hold at FF) and the partition's hold with the derived budget (+9.8 ps at FF, run grade-1).
+   * - S3
+     - No room for the candidate fixes: about 290 um2 before the partition passes 63% utilization and about
+       6.4 mW before its 88.5 mW cap. A staging copy per engine group costs about 2,100 um2 and 14 mW.
+     - serious
+     - The table of failing ends by unit gives area and power beside slack. Synthesis, thresholds, constraints
+       and placement come first, no unit is copied, and the outline stays.
+     - The specification's section Timing at 625 ps (runs grade-0, grade-1, grade-3d), with the partition at
+       62% utilization and the power of the sign-off run on the workload at 625 ps.
+   * - S4
+     - The sign-off command allows twelve bench runs and both designs list twelve, so the register, interrupt and
+       reset runs cannot be added again at 680 ps, and the power dump fixed its period at 680 ps.
+     - serious
+     - The command's runs take 625 ps from the designs' clock entry. ``make bench-680`` runs the locked bench's
+       register, interrupt and reset runs (nine of the twelve) again at 680 ps in the project's simulator, in
+       ``make signoff``. The power dump takes its period from the same entry.
+     - ``make bench-680`` and its failing input ``make bench-680-bad``; ``make power-units`` prints the 625 ps
+       period.
+   * - S5
+     - The regular top flow would lose ``reg_irq``'s place: the floorplan's register pin group listed 81 pins
+       without it, and the ``[frozen]`` table, its planted fault and CI's route and early targets read the ECO's
+       files.
+     - serious
+     - The west-edge pins are placed at release 1.1's heights, four M4 tracks apart, with ``reg_irq`` after
+       ``reg_rdata[31]``. The ECO's stage, table, fault and CI targets leave main's build.
+     - ``make pins-1.2``: the sign-off command's frozen group with pins, pin order and outline kept, against
+       release 1.2's final top DEF. A placed top at 625 ps also had all 878 signal pins equal in layer, shape,
+       place and status to release 1.2's DEF.

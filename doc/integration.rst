@@ -11,7 +11,9 @@ The figures below come from the run of record of release 1.1, signoff-4, a clean
 a580145. It rebuilt the partition and the top from the committed scripts, wrote the hand-off views from the two
 layouts, ran the sign-off command on each level, and ran flat timing and the flat IR check on the sign-off runs'
 files. Release 1.2 adds an interrupt output to release 1.1's layout by an ECO (section Changes from release 1.1 to
-1.2). Release 1.2's figures are in its release record.
+1.2). Release 1.2's figures are in its release record. The 1.6 GHz grade rebuilds both layouts at 625 ps with the
+same pins (section Changes from release 1.2 for the 1.6 GHz grade); its figures are in its runs' records until its
+release run.
 
 Outline and notch
 -----------------
@@ -199,7 +201,7 @@ at its center. That is a limit of the check (see Open items).
 Clocks
 ------
 
-``clk`` (680 ps) enters on M7 at the south edge at the spine. A scripted H-tree (``htree.tcl`` of the hand-off
+``clk`` (625 ps for the 1.6 GHz grade, 680 ps in releases 1.0 to 1.2) enters on M7 at the south edge at the spine. A scripted H-tree (``htree.tcl`` of the hand-off
 views) takes it up the spine on M7 to a split midway between the two pairs' clock pins, out on two arms of equal
 length, and over M6 stubs of equal length to the four partition clock pins, which face each other across the spine.
 A fifth tap of the same length feeds the top's own tree for the spine and the arm. The tree's buffers are placed by
@@ -315,7 +317,7 @@ arrival, with 0 ps as the minimum.
 
 Every output leaves a flip-flop, and every input is registered at the boundary except ``res_ready``, which drives
 the load enable of the result output register. ``rst_n`` and ``reg_rst_n`` are asserted asynchronously. Their paths
-inside are bounded to 680 ps for skew and have no hold check, so the SoC's route to them is free.
+inside are bounded to one ``clk`` period (625 ps) for skew and have no hold check, so the SoC's route to them is free.
 
 The block's constraints in the hand-off views are plain SDC, with the budgets resolved to numbers for each corner.
 An input delay adds the late mean under ``-max`` and the early mean under ``-min``, and an output delay subtracts
@@ -500,6 +502,39 @@ in the reset lengths.
 
 The partitions keep their release 1.1 layout, and the top takes the change by an ECO on its release 1.1 layout.
 The views of release 1.2 carry the new pin.
+
+Changes from release 1.2 for the 1.6 GHz grade
+----------------------------------------------
+
+The grade is one layout of both levels closed at 625 ps, which also serves the 1.47 GHz part. The function, the
+pins, the pin order and the outline are release 1.2's (``make pins-1.2`` compares them with the sign-off command's
+frozen group), so the SoC's floorplan does not move.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.2
+     - 1.6 GHz grade
+   * - ``clk`` period in the SoC's constraints
+     - 680 ps
+     - 625 ps, or 680 ps for the 1.47 GHz part
+   * - bound on the ``rst_n`` and ``reg_rst_n`` paths inside
+     - 680 ps
+     - one ``clk`` period
+   * - port budgets (ps)
+     - streams 270, descriptors and results 340, registers 2,200 on ``reg_clk``
+     - unchanged; the SoC keeps its 270 ps of a stream port, and the block has 625 - 20 - 270 = 335 ps
+   * - scan ports in functional mode
+     - 10 ps budget, setup and hold checked
+     - hold checked; no setup check, since ``scan_en`` at 0 keeps every chain out of the logic
+   * - ``reg_clk`` and the scan shift clock
+     - 5 ns and 10 ns
+     - unchanged
+
+The layouts inside are new: the partition is built again from its release 1.2 RTL at 625 ps, and the top from the
+present RTL by its regular flow, with the interrupt's logic in it. Only the chains' combined add changed in the RTL,
+with the same six edges from a tail's output to the combined register.
 
 Sign-off results
 ----------------

@@ -23,7 +23,7 @@ Ports
      - in
      - 1
      -
-     - main clock, 680 ps
+     - main clock, 625 ps (the 1.47 GHz part runs it at 680 ps)
    * - ``rst_n``
      - in
      - 1
@@ -445,8 +445,8 @@ The closing beat at E0 is the ``tlast`` beat of a window with an early ``tlast``
 STATUS bit is set at the fourth ``clk`` edge after E0 and the interrupt level at the fifth. The beat is in the stream
 slice at E0 and then passes the window writer's input register, its error flag, the register file's error register
 and STATUS, one cycle each. With the
-nominal periods (680 ps and 5 ns) at most one ``reg_clk`` edge falls within those 3.4 ns, so ``reg_irq`` rises at
-edge 2, 3 or 4 counted from E0 itself. A second bad close while ``reg_irq`` is high changes nothing at the pin.
+nominal periods (625 ps or 680 ps, and 5 ns) at most one ``reg_clk`` edge falls within those 3.1 to 3.4 ns, so
+``reg_irq`` rises at edge 2, 3 or 4 counted from E0 itself. A second bad close while ``reg_irq`` is high changes nothing at the pin.
 
 A write lands in the register file two ``clk`` cycles after the request has passed its synchronizer, and the level
 follows one cycle later, at the same ``clk`` edge at which the bridge toggles its answer back to ``reg_clk``. The

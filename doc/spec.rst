@@ -3,7 +3,8 @@ Pinfish-RACH specification
 
 Pinfish-RACH finds GSM and EC-GSM-IoT access bursts for the pooled baseband SoC. It searches every uplink
 timeslot of a 1,200-carrier pool on four receive antennas and reports up to four bursts per window, each with its
-timing advance to 1/16 symbol. The block is built in ASAP7 and runs at 1.47 GHz (680 ps).
+timing advance to 1/16 symbol. The block is built in ASAP7 for a 1.6 GHz grade (625 ps), which also serves the
+1.47 GHz part (680 ps) of releases 1.0 to 1.2.
 
 We build it as four copies of one hardened partition (``rach_part``) and a top level (``rach_top``). A partition
 serves one antenna. It stores the antenna's sample windows, correlates them with the three synch sequences and
@@ -45,8 +46,11 @@ and accept 3 to 7. It is never overridden at an instance. A search step offers 2
 each of 3 sequences), which the engines take in ceil(24/E) cycles. A window needs 128 steps for lags 0 to 1,023,
 plus 21 cycles of fill, so a window takes 128 x ceil(24/E) + 21 cycles from one search start to the next.
 
-We count one window per uplink timeslot and carrier, which is 1,733.3 windows per second for each carrier. The
-1,200-carrier pool therefore needs 2.08 million windows per second, or at most 706 cycles per window.
+We count one window per uplink timeslot and carrier, which is 1,733.3 windows per second for each carrier. At
+1.47 GHz the 1,200-carrier pool therefore needs 2.08 million windows per second, or at most 706 cycles per window.
+The SoC's larger variant pools 1,600 carriers, 2.77 million windows per second, which at the bound of 560 cycles
+needs a clock of at most 644 ps. The 1.6 GHz grade (625 ps) keeps 3% in hand there. The carriers below are
+floor(f / (cycles x 1,733.3)), with the cycles at the schedule and at the limit.
 
 .. list-table::
    :header-rows: 1
@@ -55,19 +59,25 @@ We count one window per uplink timeslot and carrier, which is 1,733.3 windows pe
      - Cycles per step
      - Cycles per window
      - Limit
-     - Carriers at the schedule
-     - Carriers at the limit
+     - Carriers at 1.47 GHz, schedule
+     - Carriers at 1.47 GHz, limit
+     - Carriers at 1.6 GHz, schedule
+     - Carriers at 1.6 GHz, limit
    * - 3
      - 8
      - 1,045
      - 1,100
      - 811
      - 770
+     - 883
+     - 839
    * - 4
      - 6
      - 789
      -
      - 1,074
+     -
+     - 1,169
      -
    * - 5
      - 5
@@ -75,17 +85,23 @@ We count one window per uplink timeslot and carrier, which is 1,733.3 windows pe
      -
      - 1,283
      -
+     - 1,396
+     -
    * - 6
      - 4
      - 533
      - 560
      - 1,591
      - 1,514
+     - 1,731
+     - 1,648
    * - 7
      - 4
      - 533
      -
      - 1,591
+     -
+     - 1,731
      -
 
 The limits hold at E = 6 and E = 3, and the workload run of the testbench measures the cycles between windows
@@ -409,7 +425,7 @@ Clocks and resets
      - Period
      - Use
    * - ``clk``
-     - 680 ps (1.47 GHz)
+     - 625 ps (1.6 GHz); the 1.47 GHz part runs it at 680 ps
      - partitions and top
    * - ``reg_clk``
      - 5 ns (200 MHz), asynchronous to ``clk``
@@ -743,8 +759,210 @@ at 5%, that is 25 ps. The budget at SS in RVT:
    * - total
      - 438
 
-That leaves 242 ps of the 680 ps cycle. The split point sits close to the partitions and the pins of each pair are
+That leaves 187 ps of the 625 ps cycle (242 ps at 680 ps). The split point sits close to the partitions and the pins of each pair are
 aligned across the spine.
+
+Timing at 625 ps
+~~~~~~~~~~~~~~~~
+
+The 1.6 GHz grade keeps release 1.2's RTL but for the combined add, and finds its 55 ps in synthesis, placement,
+the constraints and the tree. The tables give the failing setup ends at SS by unit and kind from ``make
+timing-units``, first on the present RTL with only the period changed (run grade-0, at commit 2eee401), then on the
+layouts that met 625 ps (runs grade-1 for the partition and grade-3d for the top, runs/grade-625.rst). Area and
+power are each unit's cells at the typical corner with every pin at 0.1 toggles a cycle, which ranks the units and
+is no workload figure, taken from the grade-1 partition and the grade-3d top after the tree. Units with no failing
+end are left out.
+
+.. list-table:: Partition
+   :header-rows: 1
+
+   * - Unit
+     - Kind
+     - Placed, grade-0 (ps, ends, depth)
+     - Tree, grade-0 (ps, ends, depth)
+     - Placed, grade-1
+     - Tree, grade-1
+     - Area (um2)
+     - Power (mW)
+   * - neighbour add
+     - port to register
+     - -0.8, 1, 17
+     - -39.3, 53, 17
+     - -0.9, 4, 14
+     - -35.7, 56, 17
+     - 237
+     - 0.77
+   * - engine energy
+     - register to register
+     - met
+     - -25.9, 12, 16
+     - -2.1, 1, 16
+     - met
+     - 180
+     - 0.63
+   * - engine final add
+     - register to register
+     - met
+     - -25.1, 13, 17
+     - met
+     - met
+     - 534
+     - 2.27
+   * - engine squarers
+     - register to register
+     - met
+     - -24.1, 21, 16
+     - met
+     - met
+     - 1,185
+     - 3.41
+   * - engine tap adders, from the signs
+     - register to register
+     - met
+     - -22.3, 177, 7
+     - met
+     - met
+     - 3,267
+     - 8.66
+   * - engine tap adders, from staging
+     - register to register
+     - -3.6, 8, 6
+     - -17.6, 71, 6
+     - -1.7, 1, 6
+     - met
+     -
+     -
+   * - engine carry-save stages
+     - register to register
+     - met
+     - -6.5, 5, 6
+     - met
+     - met
+     - 901
+     - 2.98
+   * - writer
+     - register to register
+     - -10.5, 1, 2
+     - met
+     - met
+     - met
+     - 280
+     - 1.52
+   * - all
+     -
+     - -10.5, 10
+     - -39.3, 352
+     - -2.1, 6
+     - -35.7, 56
+     - 10,855
+     - 53.4
+
+Grade-1's partition then routed at -12.2 ps on extracted wires, and its ECO's threshold swaps closed it at
++0.11 ps (hold +9.8 ps, 62% utilization, SLVT 19.1% of cells). Its neighbour add after the tree misses only until
+the route stage's repair. The placed top of grade-0 stood on the partition's placed views and the later ones on
+grade-1's routed views.
+
+.. list-table:: Top
+   :header-rows: 1
+
+   * - Unit
+     - Kind
+     - Placed, grade-0 (ps, ends, depth)
+     - Placed, grade-3d
+     - Tree, grade-3d
+     - Area (um2)
+     - Power (mW)
+   * - peak interpolation
+     - register to register
+     - -55.3, 16, 18
+     - met
+     - met
+     - 174
+     - 0.53
+   * - peak scan
+     - register to register, SRAM read
+     - -49.6, 33, 20
+     - met
+     - met
+     - 628
+     - 2.16
+   * - combined add
+     - register to register
+     - -39.2, 17, 16
+     - met
+     - met
+     - 136
+     - 0.67
+   * - CFAR statistics and result format
+     - register to register
+     - -36.6, 59, 16
+     - met
+     - met
+     - 629
+     - 2.27
+   * - search control to the partitions
+     - register to partition
+     - -33.2, 5, 8
+     - met
+     - met
+     - 81
+     - 0.33
+   * - noise mean
+     - register to register
+     - -25.7, 11, 18
+     - met
+     - met
+     - 172
+     - 0.55
+   * - partition pins (scan)
+     - port to partition, partition to port
+     - -10.0, 5, 8
+     - met
+     - met
+     -
+     -
+   * - energy store
+     - register to SRAM
+     - -9.4, 2, 14
+     - met
+     - met
+     - 446
+     - 2.07
+   * - queues
+     - port to register
+     - -2.5, 1, 7
+     - met
+     - met
+     - 1,389
+     - 5.94
+   * - all
+     -
+     - -55.3, 149
+     - +7.4 worst
+     - +2.4 worst
+     - 5,755
+     - 31.3
+
+What closed it, the largest first:
+
+- Synthesis at high effort, which maps the adders and comparators for the clock: the placed partition from
+  -10.5 ps to -2.8 ps with 3,244 fewer cells, the placed top from -55.3 ps to -21.4 ps.
+- The minimum input budget of ``nrg_in`` at 30 ps instead of 0 ps (constraint budgets note): the hold repair no
+  longer pads the neighbour add against a change that the head cannot make, and the tree stage of the same
+  placement went from -29.0 ps to -13.1 ps.
+- The combined add split over the chains' last two stages: the fifth delay stage adds the 16-bit low halves and
+  keeps their carry, and the sum register adds the high halves. The chains keep their six edges.
+- The scheduler's four control registers held in the spine at the mean height of the partitions' control pins,
+  instead of 300 um away in the arm (-100 ps after the tree before).
+- Setup-only false paths on the top's scan ports in functional mode, where scan_en holds every chain out of the
+  logic (``make scan-ports`` proves the structure): their paths from the arm's west edge to the partitions had
+  missed by 75 ps.
+- At the top, the layout tool's high effort, the top's tree aimed at the partition's mean register latency with a
+  finer trim of its delay chain, and 12 ps in hand in the top's ECO, because flat timing counts the port budgets
+  from the mean over both levels.
+
+The cross-spine path, planned at 438 ps of the 625 ps cycle, reads +54.3 ps of setup at SS and +46.5 ps of hold at
+FF in flat timing (grade-1 with grade-3d), so it needed none of the planned 20 ps gap.
 
 Power
 -----

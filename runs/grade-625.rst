@@ -1,0 +1,93 @@
+Speed grade at 625 ps
+=====================
+
+The 1.6 GHz grade takes both levels from 680 ps to 625 ps on release 1.2's outline, pins and function. These runs
+found where the 55 ps went and closed it. Each was built by the committed flow of its commit, or by that flow with
+the one change that the run names, in a build folder of its own. All timing below is the flow's own (SS setup, FF
+hold), and flat timing is ``tools/flat_timing.sh`` on the two levels' final netlists and parasitics.
+
+Where the time went (grade-0)
+-----------------------------
+
+Run grade-0 is the present RTL of commit 2eee401 with only the period changed, at the default efforts of synthesis
+and layout, stopped after the tree. ``make timing-units`` gives the failing endpoints by unit and kind; the full
+tables are in the specification (section Timing at 625 ps).
+
+- Partition: placed at -10.5 ps with 10 failing ends (the writer, the staging fan-out into the tap adders), but the
+  tree stage ended at -39.3 ps over 352 ends. The worst 53 were the neighbour add from ``nrg_in_data``: the hold
+  repair against the 0 ps minimum input budget had padded those paths, and the capture register on the ungated
+  clock stood 35 ps before the gated registers that set the mean arrival. Engine energy, final add, squarers and
+  tap adders followed at -22 to -26 ps.
+- Top, placed on the partition's placed views: -55.3 ps over 149 ends, led by the CFAR's peak count and peak scan
+  (depth 13 to 20), the chains' 33-bit combined add (-39.2 ps, depth 16) and the scheduler's control outputs to the
+  south pair (-33.2 ps, 300 um of wire).
+
+Attempts
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Partition
+     - Top
+   * - grade-0
+     - period 625 ps only
+     - placed -10.5, tree -39.3
+     - placed -55.3
+   * - grade-1
+     - synthesis at high effort (commit f7d81c0); ``nrg_in`` minimum budget 30 ps
+     - placed -2.1, tree -35.7, global route -26.1, extracted -12.2, after the ECO -0.08, final +0.11 (hold +9.8,
+       62%, SLVT 19.1%)
+     - placed -21.4 on placed views
+   * - grade-2
+     - grade-1 with the layout at high effort
+     - tree +10.5, global route -49.6, extracted -18.9 over 428.8 ps TNS, 63% (+363 um2); not taken
+     -
+   * - grade-3a
+     - top at high effort, split combined add (7e41332), on grade-1's routed views
+     -
+     - placed +2.5, tree -100.0, global route -54.8; the route stage stopped at its 20 ps gate
+   * - grade-3b
+     - grade-3a with the scheduler's control registers in the spine (f7f6295) and the scan ports' functional
+       setup false paths (7948bd0)
+     -
+     - tree +2.1, global route +2.7, route +7.9, final +7.0 (hold +9.9); flat setup -8.2 ps
+   * - grade-3c
+     - grade-3b with the top's tree aimed at the partition's mean latency and the head of the delay chain sized
+     -
+     - final +6.8; flat setup -1.1 ps
+   * - grade-3d
+     - grade-3c with the top's ECO aiming 12 ps past zero
+     -
+     - final +7.4 (hold +9.6, 63% of the die, SLVT 12.5%, hold buffers 4.0% of cell area); flat setup +0.1 ps,
+       hold +7.8 ps at FF, cross-spine +54.3 ps setup and +46.5 ps hold at FF
+
+Grade-1's neighbour add closed once the minimum budget of ``nrg_in`` stood above zero: on grade-1's own placement
+the tree stage ended at -13.1 ps setup and +10.0 ps hold with 30 ps, against -29.0 and -17.1 ps with 0 ps. The
+budget is derived in the constraint budgets note; grade-1's layout gives 27.4 ps, so the committed figure is 25 ps.
+
+Synthesis at high effort took the placed partition from -10.5 to -2.8 ps with 3,244 fewer cells and the placed top
+from -55.3 to -21.4 ps. The layout tool's high effort closed the partition's tree stage (-0.4 ps on grade-1's
+placement, against -13.1 ps) but came out worse after routing in grade-2, with more area, so only the top takes it.
+
+At the top, two structures had set the pace. The scheduler's four control registers, placed in the arm, had
+300 um to the south pair's pins within the partition's 180 ps budget: a region at the mean height of the four
+partitions' control pins holds them (``flow/rach_top/place.tcl``). The scan ports' paths from the arm's west edge
+to the partitions cannot be shorter, and they carry no data in functional mode, so their setup checks are false
+there (``make scan-ports`` proves the structure). The route stage then met 625 ps.
+
+Flat timing read the top's port paths worse than the top did: ``ant3_tdata[22]`` into ``u_slice3`` at -8.2 ps and,
+after the next fix, ``res_ready`` into the result queue at -1.1 ps. After routing, the top's registers stood 9.5 ps
+before the partition's aim, and the ECO's trim moves in steps of a whole buffer (16 to 19 ps), so it had left them
+there. The trim now sizes the head of the chain as well (1.6 ps off at the end), the aim is the partition's mean
+register latency that its abstract session writes, and the ECO keeps 12 ps in hand for the port paths.
+
+Unchecked or open
+-----------------
+
+- Flat setup at +0.1 ps on grade-1 with grade-3d is the partition's own worst path (+0.11 ps). The committed flow
+  aims the partition's last threshold swaps 5 ps past zero.
+- Single draws: every run above is one placement. Runs repeat exactly at a fixed thread count, but another netlist
+  draws the placement anew, so a change that gains a few picoseconds in one run may not in another.
