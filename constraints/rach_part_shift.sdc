@@ -29,7 +29,12 @@ set_output_delay {*}$outside -max 2000 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]
 
 # Functional ports, held by the tester during shift
-set_input_delay {*}$outside -max 2000 [get_ports {rst_n smp_tdata* smp_tvalid smp_tlast search_start search_bank bank_release seq_coef* nrg_in_data* nrg_in_valid scan_mode}]
-set_input_delay {*}$outside -min 0 [get_ports {rst_n smp_tdata* smp_tvalid smp_tlast search_start search_bank bank_release seq_coef* nrg_in_data* nrg_in_valid scan_mode}]
+set_input_delay {*}$outside -max 2000 [get_ports {rst_n smp_tdata* smp_tvalid smp_tlast search_start search_bank bank_release seq_coef* scan_mode}]
+set_input_delay {*}$outside -min 0 [get_ports {rst_n smp_tdata* smp_tvalid smp_tlast search_start search_bank bank_release seq_coef* scan_mode}]
+
+# The energy chain comes from the head's output registers, which shift with their chains, so its earliest change
+# is the head's clock to output as in functional mode (constraint budgets note).
+set_input_delay {*}$outside -max 2000 [get_ports {nrg_in_data* nrg_in_valid}]
+set_input_delay {*}$outside -min 30 [get_ports {nrg_in_data* nrg_in_valid}]
 set_output_delay {*}$outside -max 2000 [get_ports {smp_tready win_ready* win_bad* smp_error nrg_out_data* nrg_out_valid}]
 set_output_delay {*}$outside -min 0 [get_ports {smp_tready win_ready* win_bad* smp_error nrg_out_data* nrg_out_valid}]

@@ -30,7 +30,12 @@ reason = "scan chains are stitched by location after global placement"
 [[timing.port]]
 name = "nrg_in_*"
 modes = ["func"]
-input_ns = [0.03, 0.2]
+input_ns = [0.03, 0.19]
+
+[[timing.port]]
+name = "nrg_in_*"
+modes = ["shift"]
+input_ns = [0.03, 2.0]
 
 [[timing.port]]
 name = "*"
