@@ -39,9 +39,9 @@ set_input_delay {*}$outside -min 0 [get_ports {search_start search_bank bank_rel
 set_output_delay {*}$outside -max 300 [get_ports {win_ready* win_bad* smp_error}]
 set_output_delay {*}$outside -min 0 [get_ports {win_ready* win_bad* smp_error}]
 
-# Energy chain across the spine. The latest change is the head's slowest clock to output at SS and the spine,
-# the earliest its fastest clock to output at FF less the spread between the taps (constraint budgets note).
-set_input_delay {*}$outside -max 190 [get_ports {nrg_in_data* nrg_in_valid}]
+# Energy chain across the spine. The earliest change is the head's fastest clock to output at FF, less the
+# spread between the taps (constraint budgets note).
+set_input_delay {*}$outside -max 200 [get_ports {nrg_in_data* nrg_in_valid}]
 set_input_delay {*}$outside -min 30 [get_ports {nrg_in_data* nrg_in_valid}]
 set_output_delay {*}$outside -max 300 [get_ports {nrg_out_data* nrg_out_valid}]
 set_output_delay {*}$outside -min 0 [get_ports {nrg_out_data* nrg_out_valid}]

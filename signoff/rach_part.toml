@@ -30,7 +30,7 @@ reason = "scan chains are stitched by location after global placement"
 [[timing.port]]
 name = "nrg_in_*"
 modes = ["func"]
-input_ns = [0.03, 0.19]
+input_ns = [0.03, 0.2]
 
 [[timing.port]]
 name = "nrg_in_*"
