@@ -109,6 +109,14 @@ from = ["rst_n", "reg_rst_n"]
 modes = ["func"]
 reason = "asynchronous clear of the reset pipeline, the port handshake flops and the bridge's toggles; each has its reset value at its D input while the reset ends, so a release near a clock edge keeps that value"
 
+# In functional mode the scan ports have setup false paths, which make scan_in an asynchronous input here.
+[[crossing]]
+scheme = "other"
+from = ["scan_in"]
+to = ["u_part_ne.scan_in", "u_part_nw.scan_in", "u_part_se.scan_in", "u_part_sw.scan_in"]
+modes = ["func"]
+reason = "scan data, which no register takes in functional mode: scan_en holds every scan flop and scan multiplexer on its functional input (make scan-ports proves the structure), so the setup check is false there; hold stays checked and shift mode times the chains"
+
 # STRUCTURE
 [[allow]]
 what = "unread_input"
