@@ -64,6 +64,20 @@ Attempts
      - final +7.4 (hold +9.6, 63% of the die, SLVT 12.5%, hold buffers 4.0% of cell area); flat setup +0.1 ps,
        hold +7.8 ps at FF, cross-spine +54.3 ps setup and +46.5 ps hold at FF
 
+   * - signoff-7
+     - clean ``make signoff`` of commit 5b0e352 with ``--record`` (the committed flow of grade-1 and grade-3d,
+       with the partition's final threshold swaps aimed 5 ps past zero)
+     - flow final +0.40 (hold +9.8); sign-off: every group but slack, which read -2.5 ps at SS on three
+       neighbour add ends and -12.4 ps of shift-mode hold on five ``nrg_in`` ends
+     - flow final +11.5 (hold +9.5); flat setup +5.2 ps at SS, hold +9.5 ps at FF, cross-spine +53.1 ps setup
+       and +46.5 ps hold
+   * - grade-5
+     - signoff-7's commit with a 190 ps maximum budget for ``nrg_in`` (5d4b9f2)
+     - a new draw: tree +1.2, global route -87.7, extracted -43.6 (a sign register into an engine's tree
+       through an INVx1 on a long route), -15.3 after the ECO's threshold swaps, -12.6 with sizes and buffers
+       added to the ECO; stopped, and the budget went back to 200 ps (52e5b53)
+     -
+
 Grade-1's neighbour add closed once the minimum budget of ``nrg_in`` stood above zero: on grade-1's own placement
 the tree stage ended at -13.1 ps setup and +10.0 ps hold with 30 ps, against -29.0 and -17.1 ps with 0 ps. The
 budget is derived in the constraint budgets note; grade-1's layout gives 27.4 ps, so the committed figure is 25 ps.
@@ -83,6 +97,35 @@ after the next fix, ``res_ready`` into the result queue at -1.1 ps. After routin
 before the partition's aim, and the ECO's trim moves in steps of a whole buffer (16 to 19 ps), so it had left them
 there. The trim now sizes the head of the chain as well (1.6 ps off at the end), the aim is the partition's mean
 register latency that its abstract session writes, and the ECO keeps 12 ps in hand for the port paths.
+
+Sign-off at 625 ps (signoff-7)
+------------------------------
+
+Run signoff-7 is a clean clone of commit 5b0e352 with an empty build/, ``make signoff SIGNOFF_RUN=signoff-7
+SIGNOFF_ARGS=--record SIGNOFF_JOBS=8``. It rebuilt the grade-1 partition exactly (the same slack at every stage),
+and the partition's sign-off run passed 27 groups and failed slack on two items:
+
+::
+
+    FAIL  slack        32 of 36 items passed, 327 s
+    setup/func/SS   -2.5 ps  nrg_in_data[96] -> u_neighbor_add.nrg_out_data[126]
+    hold/shift/FF  -12.4 ps  nrg_in_data[97] -> u_neighbor_add.nrg_out_data[97]
+    SIGNOFF FAIL rach_part (not signed off): 27 passed; failed: slack
+
+The shift mode's SDC had kept a 0 ps minimum on ``nrg_in`` while the flow repairs hold in the functional mode
+against 30 ps; it now takes 30 ps too (5d4b9f2). The partition's slack group alone on signoff-7's layout with the
+constraints of commit 43287b2 (run grade-6) then read hold at +9.7 ps (func, FF) as the worst over both modes,
+and setup still at -2.5 ps at SS on three ends:
+
+::
+
+    setup/func/SS: -0.002496 ns (at least 0), nrg_in_data[96] to u_neighbor_add.nrg_out_data[126]$_DFF_P_/D;
+    3 of 27356 endpoints miss, by 0.004176 ns in all
+    figures: period_ns=0.625 setup_slack_ns=-0.002496 hold_slack_ns=0.009654 The setup miss is against the plan's 200 ps budget, which the
+layout's own head does not need (184 ps, constraint budgets note), and flat timing reads +53.1 ps on those
+paths; the 190 ps budget drew a worse partition (grade-5), so the miss is listed in signoff/pending. The top's run
+found the scan input's functional-mode paths into the partitions unlisted as a crossing, since the setup false
+paths make scan_in an asynchronous input; a crossing row of scheme other lists them (43287b2).
 
 Unchecked or open
 -----------------
