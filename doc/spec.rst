@@ -998,8 +998,10 @@ Power on the workload
 ~~~~~~~~~~~~~~~~~~~~~
 
 Power is the sign-off command's figure at the typical corner, with the activity of its gate-level run of the bench
-case ``workload`` (6,904 ns, 10,153 cycles at 680 ps, searches in 63% of them) and 6 mW for each SRAM on top of
-its Liberty power. ``make power-units`` groups the command's own power of each instance by unit and kind.
+case ``workload`` (6,904 ns, 10,153 cycles at 680 ps, searches in 63% of them; 6,394 ns at 625 ps) and 6 mW for each
+SRAM on top of its Liberty power. At 625 ps the partition draws 81.7 mW and the block 386.3 mW (run signoff-7),
+against 77.4 mW and 366.2 mW at 680 ps in release 1.1, within the caps of 88.5 mW and 415 mW. The tables below are
+those of the 680 ps releases. ``make power-units`` groups the command's own power of each instance by unit and kind.
 Registers go by name, the clock network is traced from the clock ports, and every logic cell is shared equally
 over the register and SRAM pins that it drives. A register's clock-pin part is its clock-pin toggle rate times
 the internal energy per toggle of the idle registers of its cell. Loads are the share of cycles in which a flop's
@@ -1272,7 +1274,9 @@ Sizes
 
 The first estimate was 68,000 cells for a partition at E = 6 and 30,000 for the top. Synthesis at SS with the
 project's settings (registers kept, scan flops not yet swapped in) gives the counts below, from the sign-off runs of
-run signoff-4, the build of release 1.1 (the E = 7 figure is a trial synthesis of the first RTL).
+run signoff-4, the build of release 1.1 (the E = 7 figure is a trial synthesis of the first RTL). At 625 ps,
+synthesis at high effort gives 55,908 partition cells and 28,422 top cells, and 65,728 and 38,274 placed (run
+signoff-7).
 
 .. list-table::
    :header-rows: 1

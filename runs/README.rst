@@ -465,4 +465,123 @@ estimates unless the row says sign-off; area is standard-cell area without the m
        among them
      - 5,942
      - `release-1.2 <release-1.2.rst>`_
-
+   * - grade-0
+     - rach_part
+     - tree (present RTL, period 625 ps only)
+     - -39.3
+     - -2,919.8
+     - not judged
+     - not run
+     - not run
+     - 11,050 (tree)
+     - `grade-625 <grade-625.rst>`_
+   * - grade-0
+     - rach_top
+     - placement on the partition's placed views
+     - -55.3
+     - -2,358.1
+     - not run
+     - not run
+     - not run
+     - 5,753
+     - `grade-625 <grade-625.rst>`_
+   * - grade-1
+     - rach_part
+     - final (synthesis at high effort, ``nrg_in`` minimum 30 ps)
+     - +0.11
+     - 0
+     - +9.8
+     - left to the detailed router
+     - 0
+     - 11,057
+     - `grade-625 <grade-625.rst>`_
+   * - grade-2
+     - rach_part
+     - ECO (grade-1 at high layout effort); stopped
+     - -18.9 (extracted, after routing)
+     - -428.8
+     - +6.7
+     - left to the detailed router
+     - not run
+     - 11,417
+     - `grade-625 <grade-625.rst>`_
+   * - grade-3a
+     - rach_top
+     - global route on grade-1's views; stopped at the route gate
+     - -54.8
+     - -5,762.3
+     - +3.1
+     - none
+     - not run
+     - not kept
+     - `grade-625 <grade-625.rst>`_
+   * - grade-3b
+     - rach_top
+     - final (control region, scan false paths)
+     - +7.0
+     - 0
+     - +9.9
+     - none
+     - 0
+     - not kept
+     - `grade-625 <grade-625.rst>`_
+   * - grade-3c
+     - rach_top
+     - final (aim at the partition's mean, finer trim)
+     - +6.8
+     - 0
+     - +9.7
+     - none
+     - 0
+     - not kept
+     - `grade-625 <grade-625.rst>`_
+   * - grade-3d
+     - rach_top
+     - final (ECO 12 ps in hand); flat with grade-1 +0.1 ps setup at SS, +7.8 ps hold at FF
+     - +7.4
+     - 0
+     - +9.6
+     - none
+     - 0
+     - 5,920
+     - `grade-625 <grade-625.rst>`_
+   * - signoff-7
+     - rach_part
+     - sign-off (clean make signoff of 5b0e352, 625 ps)
+     - -2.5 (sign-off; flow +0.40)
+     - -4.2
+     - +9.7 (func), -12.4 (shift)
+     - none
+     - 0
+     - 11,059
+     - `grade-625 <grade-625.rst>`_
+   * - signoff-7
+     - rach_top
+     - sign-off, same run; SIGNOFF FAIL on crossings and levels, IR open
+     - +9.1
+     - 0
+     - +8.6
+     - none
+     - 0
+     - 6,001
+     - `grade-625 <grade-625.rst>`_
+   * - grade-5
+     - rach_part
+     - ECO with a 190 ps ``nrg_in`` budget; stopped
+     - -12.6 (after the ECO)
+     - -454.3
+     - +9.3
+     - left to the detailed router
+     - not run
+     - not kept
+     - `grade-625 <grade-625.rst>`_
+   * - grade-6
+     - rach_part
+     - the slack group alone on signoff-7's layout with the present constraints
+     - -2.5
+     - -4.2
+     - +9.7
+     - not run
+     - not run
+     - 11,059
+     - `grade-625 <grade-625.rst>`_

@@ -69,8 +69,9 @@ Attempts
        with the partition's final threshold swaps aimed 5 ps past zero)
      - flow final +0.40 (hold +9.8); sign-off: every group but slack, which read -2.5 ps at SS on three
        neighbour add ends and -12.4 ps of shift-mode hold on five ``nrg_in`` ends
-     - flow final +11.5 (hold +9.5); flat setup +5.2 ps at SS, hold +9.5 ps at FF, cross-spine +53.1 ps setup
-       and +46.5 ps hold
+     - flow final +11.5 (hold +9.5); sign-off setup +9.1 ps, hold +8.6 ps, failed crossings and levels, IR
+       open; flat on the sign-off parasitics +5.8 ps setup at SS, +8.6 ps hold at FF, cross-spine +59.8 ps setup
+       and +45.6 ps hold
    * - grade-5
      - signoff-7's commit with a 190 ps maximum budget for ``nrg_in`` (5d4b9f2)
      - a new draw: tree +1.2, global route -87.7, extracted -43.6 (a sign register into an engine's tree
@@ -121,11 +122,31 @@ and setup still at -2.5 ps at SS on three ends:
 
     setup/func/SS: -0.002496 ns (at least 0), nrg_in_data[96] to u_neighbor_add.nrg_out_data[126]$_DFF_P_/D;
     3 of 27356 endpoints miss, by 0.004176 ns in all
-    figures: period_ns=0.625 setup_slack_ns=-0.002496 hold_slack_ns=0.009654 The setup miss is against the plan's 200 ps budget, which the
-layout's own head does not need (184 ps, constraint budgets note), and flat timing reads +53.1 ps on those
+    figures: period_ns=0.625 setup_slack_ns=-0.002496 hold_slack_ns=0.009654
+
+The setup miss is against the plan's 200 ps budget, which the
+layout's own head does not need (184 ps, constraint budgets note), and flat timing reads +59.8 ps on those
 paths; the 190 ps budget drew a worse partition (grade-5), so the miss is listed in signoff/pending. The top's run
 found the scan input's functional-mode paths into the partitions unlisted as a crossing, since the setup false
 paths make scan_in an asynchronous input; a crossing row of scheme other lists them (43287b2).
+
+::
+
+    SIGNOFF FAIL rach_top (not signed off): 26 passed; failed: crossings, levels; open: ir
+
+The top's run read setup +9.1 ps at SS and hold +8.6 ps at FF, the block's power on the workload at 625 ps at
+386.3 mW (partition 81.7 mW), and its IR group 2.33% and 3.07% at the partitions' centers (the 'tool:' row).
+Its levels group failed on the partition's verdict. Every own check of ``make signoff`` passed: flat timing on
+the sign-off parasitics (+5.8 ps setup at SS, +8.6 ps hold at FF, both modes), the flat IR check (block 1.28% and
+1.29%, top share 1.13% and 1.28%, partition share 0.73% and 0.69%) and its planted faults, the targets, the power
+table by unit and its failing inputs, the bench's nine register, interrupt and reset runs at 680 ps and its
+failing input, scan through all 36 chains, the scan ports' structure and its failing inputs, equivalence at both
+levels with the top's planted fault rejected in 33 s, and the X check. ``make pins-1.2`` on signoff-7's final top
+DEF found 0 changes in pins, pin order and outline against release 1.2's (run signoff-6). The run took 1 h 55 min
+and exited 2, from the two sign-off verdicts.
+
+The record that signoff-7 wrote (runs/signoff.csv) is not committed: the partition's figures move again once its
+setup miss is closed, and the record is renewed when the layouts of release 1.3 are final.
 
 Unchecked or open
 -----------------
