@@ -585,3 +585,23 @@ estimates unless the row says sign-off; area is standard-cell area without the m
      - not run
      - 11,059
      - `grade-625 <grade-625.rst>`_
+   * - ci-fb39667
+     - both
+     - CI, clean clone with an empty HOME, beside run signoff-7: passed in 47 min
+     - +0.40 (partition final)
+     - 0
+     - +9.8
+     - none
+     - 0
+     - not kept
+     - `grade-625 <grade-625.rst>`_
+   * - ci-e4ecbb0
+     - both
+     - CI, clean clone with an empty HOME: passed in 35 min; partition final +0.40 ps, top route +3.1 ps
+     - +0.40 (partition final)
+     - 0
+     - +9.5 (top route)
+     - none
+     - 0
+     - not kept
+     - `grade-625 <grade-625.rst>`_

@@ -123,8 +123,9 @@ hand-off views of the grade are those of run signoff-7, which is no release.
 Met but thin: the partition's own setup in the flow (+0.40 ps at SS, run signoff-7), which the command reads at
 -2.5 ps on the neighbour add. Each run at 625 ps is a single draw of placement, and a change to the partition's
 netlist or constraints draws a new one (runs/grade-625.rst, run grade-5). The power dump runs at 626 ps, because
-the simulator's 1 ps step takes a half period of 313 ps. Not met: CI takes about 47 minutes, above its 30-minute
-aim, most of it the command's mutants and the partition's ECO.
+the simulator's 1 ps step takes a half period of 313 ps. Not met: CI took 35 minutes on a clean clone of
+commit e4ecbb0 and 47 minutes on one of fb39667 beside a sign-off run, above its 30-minute aim; most of it is the
+command's mutants and the partition's ECO.
 
 The top's own equivalence run (`make eq-top`) starts from both resets, held for 8 ticks, because the search of the
 equivalence tool from any power-up did not give the same answer on the same inputs. Its planted fault (`make
