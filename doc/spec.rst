@@ -858,9 +858,8 @@ end are left out.
      - 53.4
 
 Grade-1's partition then routed at -12.2 ps on extracted wires, and its ECO's threshold swaps closed it at
-+0.11 ps (hold +9.8 ps, 62% utilization, SLVT 19.1% of cells). Its neighbour add after the tree misses only until
-the route stage's repair. The placed top of grade-0 stood on the partition's placed views and the later ones on
-grade-1's routed views.
++0.11 ps (hold +9.8 ps, 62% utilization, SLVT 19.1% of cells). The placed top of grade-0 stood on the partition's
+placed views and the later ones on grade-1's routed views.
 
 .. list-table:: Top
    :header-rows: 1
@@ -961,8 +960,10 @@ What closed it, the largest first:
   finer trim of its delay chain, and 12 ps in hand in the top's ECO, because flat timing counts the port budgets
   from the mean over both levels.
 
-The cross-spine path, planned at 438 ps of the 625 ps cycle, reads +54.3 ps of setup at SS and +46.5 ps of hold at
-FF in flat timing (grade-1 with grade-3d), so it needed none of the planned 20 ps gap.
+The cross-spine path, planned at 438 ps of the 625 ps cycle, reads +59.8 ps of setup at SS and +45.6 ps of hold at
+FF in flat timing on the sign-off parasitics of run signoff-7 (+54.3 and +46.5 ps with grade-1 and grade-3d), so it
+needed none of the planned 20 ps gap. The partition's own timing of the same paths, which counts the head from
+the plan's 200 ps input budget, reads -2.5 ps at SS in the sign-off run (a listed miss, constraint budgets note).
 
 Power
 -----
