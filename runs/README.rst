@@ -605,3 +605,13 @@ estimates unless the row says sign-off; area is standard-cell area without the m
      - 0
      - not kept
      - `grade-625 <grade-625.rst>`_
+   * - grade-7
+     - rach_part
+     - final, trial of a later leaf for the neighbour add (not committed); slack group alone: -0.7 ps setup at SS, +3.9 ps hold at FF
+     - +0.45 (flow)
+     - 0
+     - +6.25 (flow)
+     - left to the detailed router
+     - 0
+     - not kept
+     - `grade-625 <grade-625.rst>`_

@@ -148,6 +148,18 @@ and exited 2, from the two sign-off verdicts.
 The record that signoff-7 wrote (runs/signoff.csv) is not committed: the partition's figures move again once its
 setup miss is closed, and the record is renewed when the layouts of release 1.3 are final.
 
+A later leaf (grade-7)
+----------------------
+
+The setup miss loses 39 ps to the clock: the reference register behind the datapath gate is late-derated at
+293.4 ps and the capture register on the ungated clock early-derated at 254.6 ps. Trial run grade-7 put a
+BUFx2 in SLVT in front of the neighbour add's capture clock pins on each of their 12 leaf nets, after the tree,
+on signoff-7's placement (the change is not committed). The flow ended at +0.45 ps setup and +6.25 ps hold, and
+the partition's slack group alone read setup -0.7 ps at SS on one end (``nrg_in_data[32]`` to
+``u_neighbor_add.nrg_out_data[61]``) and hold +3.9 ps at FF, against -2.5 and +9.7 ps without it. The worst
+``nrg_in`` hold at FF on signoff-7's final partition had been +14.3 ps in the flow's timing, so a slightly larger
+delay there is the next candidate, judged with the flat timing of both checks.
+
 Unchecked or open
 -----------------
 
