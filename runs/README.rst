@@ -615,3 +615,23 @@ estimates unless the row says sign-off; area is standard-cell area without the m
      - 0
      - not kept
      - `grade-625 <grade-625.rst>`_
+   * - grade-8
+     - rach_part
+     - both sign-off runs again on signoff-7's build with the configuration of f7eff43: SIGNOFF OPEN, only the listed setup row
+     - -2.5 (listed)
+     - -4.2
+     - +9.7
+     - none
+     - 0
+     - 11,059
+     - `grade-625 <grade-625.rst>`_
+   * - grade-8
+     - rach_top
+     - same run: SIGNOFF OPEN, 27 groups passed, IR and levels open
+     - +9.1
+     - 0
+     - +8.6
+     - none
+     - 0
+     - 6,001
+     - `grade-625 <grade-625.rst>`_

@@ -145,6 +145,18 @@ levels with the top's planted fault rejected in 33 s, and the X check. ``make pi
 DEF found 0 changes in pins, pin order and outline against release 1.2's (run signoff-6). The run took 1 h 55 min
 and exited 2, from the two sign-off verdicts.
 
+Run grade-8 repeated both sign-off runs on signoff-7's build with the constraints, configurations and pending
+list of commit f7eff43, whose layouts are signoff-7's (no change after 5b0e352 reaches the flow), with
+``--record`` as in signoff-7 (1 h 7 min):
+
+::
+
+    SIGNOFF OPEN rach_part (not signed off): 27 passed; open: slack; not applicable: frozen, antenna, rebuilt,
+    levels, faults, record
+    PASS  crossings    9 of 9 items passed, 111 s
+    SIGNOFF OPEN rach_top (not signed off): 27 passed; open: ir, levels; not applicable: frozen, antenna, rebuilt,
+    faults, record
+
 The record that signoff-7 wrote (runs/signoff.csv) is not committed: the partition's figures move again once its
 setup miss is closed, and the record is renewed when the layouts of release 1.3 are final.
 

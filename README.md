@@ -24,7 +24,10 @@ slack on two items: the neighbour add at -2.5 ps at SS against the plan's 200 ps
 timing reads +59.8 ps on those paths), and the shift mode's hold at -12.4 ps against a 0 ps minimum, which commit
 5d4b9f2 derives as in the functional mode. The top failed crossings (the scan input's functional-mode paths into
 the partitions, listed since commit 43287b2) and levels (the partition's verdict), with IR open. Every own check
-passed. The release of 1.3, with its renewed record and its release run, has not been made. The work is in
+passed. Run grade-8 repeated both sign-off runs on signoff-7's layouts with the configuration of commit f7eff43
+(`--record`, so without the record group): the partition gave SIGNOFF OPEN with only its listed setup row open,
+and the top SIGNOFF OPEN with 27 groups passed and only IR (the 'tool:' row) and levels (the partition's OPEN
+verdict) open. The release of 1.3, with its renewed record and its release run, has not been made. The work is in
 [runs/grade-625.rst](runs/grade-625.rst) and the specification (section Timing at 625 ps).
 
 | Release | Commit | What changed | Partition | Top |
