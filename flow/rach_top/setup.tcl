@@ -319,6 +319,14 @@ proc report_top_clock {stage corners} {
   puts [join $lines \n]
 }
 
+# The cells that the top tap drives
+proc tap_loads {tap} {
+  return [lmap iterm [[[$tap findITerm Y] getNet] getITerms] {
+    if {[$iterm getIoType] ne "INPUT"} continue
+    $iterm getInst
+  }]
+}
+
 # TOP TREE LATENCY
 # The top's registers are to see the clock when the partitions' registers do, at the partition pins'
 # mean arrival plus the partitions' own latency. A chain of buffers right behind the top tap makes up the
@@ -365,10 +373,7 @@ proc match_top_latency {corner refresh} {
     set step [expr {$shift - $previous}]
   }
   while {$shift - $wanted > $step / 2.0} {
-    set loads [lmap iterm [[[$tap findITerm Y] getNet] getITerms] {
-      if {[$iterm getIoType] ne "INPUT"} continue
-      [$iterm getInst] getName
-    }]
+    set loads [lmap inst [tap_loads $tap] {$inst getName}]
     set first [lindex $loads 0]
     if {[llength $loads] != 1 || ![string match htree_delay* $first]} {
       break
@@ -388,11 +393,9 @@ proc match_top_latency {corner refresh} {
     $inst getName
   }]
   set sized ""
-  if {[llength $chain] > 0 && abs($wanted - $shift) > 2.0} {
-    set head [[lindex [lmap iterm [[[$tap findITerm Y] getNet] getITerms] {
-      if {[$iterm getIoType] ne "INPUT"} continue
-      set iterm
-    }] 0] getInst]
+  set loads [tap_loads $tap]
+  set head [lindex $loads 0]
+  if {[llength $loads] == 1 && [string match htree_delay* [$head getName]] && abs($wanted - $shift) > 2.0} {
     set best [[$head getMaster] getName]
     set best_error [expr {abs($wanted - $shift)}]
     foreach vt {SL L R} {
