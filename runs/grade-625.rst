@@ -157,6 +157,10 @@ list of commit f7eff43, whose layouts are signoff-7's (no change after 5b0e352 r
     SIGNOFF OPEN rach_top (not signed off): 27 passed; open: ir, levels; not applicable: frozen, antenna, rebuilt,
     faults, record
 
+Commit b78f538 shares the top tap's load lookup in the latency trim and sizes the chain's head only when it is a
+delay buffer. Its top ECO stage, run alone on signoff-7's routed top, made the same choice and wrote a
+byte-identical DEF.
+
 The record that signoff-7 wrote (runs/signoff.csv) is not committed: the partition's figures move again once its
 setup miss is closed, and the record is renewed when the layouts of release 1.3 are final.
 

@@ -50,7 +50,8 @@ sources from commit a580145. The present main builds both levels by their regula
 Figures come from run signoff-7 ([runs/grade-625.rst](runs/grade-625.rst)): a clean clone of commit 5b0e352 with an
 empty build/, `make signoff SIGNOFF_RUN=signoff-7 SIGNOFF_ARGS=--record SIGNOFF_JOBS=8` (1 h 55 min), both levels
 built at 625 ps by the committed scripts. Commits after it change no layout: they change the shift mode's SDC, which
-the flow does not read, the sign-off configurations and pending list, and documents; the partition's slack group
+the flow does not read, the sign-off configurations and pending list, documents, and the top's latency trim
+(b78f538, a shared lookup and a guard, whose ECO stage wrote a byte-identical DEF on signoff-7's routed top); the partition's slack group
 alone on signoff-7's layout with the present constraints is run grade-6. "Partition run" and "top run" are the
 whole sign-off runs, "flat timing" is `make flat-timing` on both levels' netlists with the sign-off runs'
 parasitics, and "flat IR" is `make ir-flat`. Every figure that rests on the SRAM, whose kit view is typical only
