@@ -83,7 +83,8 @@ Ports
      - in
      - 1
      -
-     - register clock, 5 ns, asynchronous to ``clk``
+     - register clock, 5 ns, asynchronous to ``clk``. The stream, descriptor and result ports do not need
+       ``reg_clk``
    * - ``reg_rst_n``
      - in
      - 1
@@ -178,7 +179,9 @@ Sample streams
 Each stream is AXI4-Stream with ``tdata``, ``tvalid``, ``tlast`` and ``tready`` only. A source holds a beat and
 ``tvalid`` until the beat is accepted, and never makes ``tvalid`` wait for ``tready``.
 
-A beat carries four complex samples of 16-bit two's complement I and Q. Sample 0 is the earliest.
+A beat carries four complex samples of 16-bit two's complement I and Q. Sample 0 is the earliest. A burst must
+arrive as I + jQ = A exp(j phi) with phi as in 3GPP TS 45.004, so that the phase rises by pi/2 over a symbol for
+alpha = +1. A front end that delivers the conjugate (Q negated) gives no correlation peak at all.
 
 .. list-table::
    :header-rows: 1
@@ -222,7 +225,8 @@ Descriptors
      - ignored
 
 The descriptor queue holds four descriptors. ``desc_ready`` is high while the queue has room and the block is not in
-reset.
+reset. The queue takes exactly the descriptor offered at a rising edge where ``desc_valid`` and ``desc_ready`` are
+both high, whatever ``desc_valid`` did before, so ``desc_valid`` may fall before the descriptor is taken.
 
 Results
 -------
@@ -352,12 +356,12 @@ are ignored on writes. Only ``rst_n`` resets the registers.
      - WINDOWS
      - RO [31:0]
      - 0
-     - windows searched, wrapping
+     - windows searched, each counted when its search starts, wrapping
    * - 0x048
      - BAD_WINDOWS
      - RO [31:0]
      - 0
-     - windows skipped as bad, wrapping
+     - windows skipped as bad, each counted when its skip starts, wrapping
    * - 0x04C
      - IRQ_ENABLE
      - RW [3:0]
@@ -534,7 +538,8 @@ Registers and searches
    * - when a write counts for a searched window w, seen at the ports
      - window w's search cannot start before the last beat of window w is accepted on all four antennas and its
        descriptor is accepted. A write acknowledged before the later of these transfers applies to window w. A write
-       whose ``reg_req`` rises after window w's first result beat does not. Between the two either outcome is allowed
+       whose ``reg_req`` rises after window w's first result beat is shown (``res_valid`` high) does not. Between the
+       two either outcome is allowed
    * - shadow set and SEQ_COMMIT
      - the shadow set is copied to the active set in the cycle of the next heads' ``search_start`` and the commit
        stops pending. A skip copies nothing. The copy takes the shadow registers as they stand in that cycle, so a
@@ -599,7 +604,7 @@ Windows, descriptors and results
      - no search or skip starts while the result queue has fewer than 8 free entries, counting four for each window
        started whose beats are not all pushed. A window's beats go into the room kept at its start, so a stall
        never stops a search that has started. Descriptors then queue and windows stay in their banks. Nothing is
-       lost or shown twice
+       lost or shown twice. The 16 entries include the beat in the output register
    * - ``res_ready`` and a new result in the same cycle
      - the queue keeps window order and shows each beat until it moves
    * - transfer offered while ``rst_n`` is asserted

@@ -369,7 +369,7 @@ Results
 A searched window gives one result beat for each peak kept (count 1 to 4) or a single beat with count 0. A skipped
 window gives a single beat with its bad flag set. Results leave in window order. The scan of window n starts after
 its last energy, so in steady state its results are pushed during the search of window n+1. The result queue holds
-16 beats. The beat fields are in the interface specification.
+16 beats. The 16 entries include the beat in the output register. The beat fields are in the interface specification.
 
 The scan of a window must end before the next window's energies end. The bench checks the order of the results, and
 an RTL assertion holds that an energy bank is free before it is written again.
@@ -406,7 +406,8 @@ The register map is given in the interface specification. Two of its registers c
   of such a write wins, so no error is lost. Bits enabled in IRQ_ENABLE drive ``reg_irq``.
 * IRQ_ENABLE (release 1.2) has one enable bit for each STATUS bit and resets to 0 with the register file.
 
-The register file registers the interrupt level in ``clk`` as the OR of STATUS and IRQ_ENABLE bit by bit. The level
+The register file registers the interrupt level in ``clk`` as the OR over the four bits of STATUS AND IRQ_ENABLE,
+so it is high while a STATUS bit enabled in IRQ_ENABLE is set. The level
 leaves a flip-flop because a combinational OR could glitch into the synchronizer when one bit clears as another
 sets. The register bridge takes it into ``reg_clk`` through a ``rach_sync2`` whose second flop drives the port
 ``reg_irq``, so the pin carries no logic after the synchronizer. The level changes five ``clk`` cycles after the
