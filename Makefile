@@ -181,6 +181,7 @@ ci-route: ci-flow
 	python3 scripts/check_route.py rach_part $(PART)/reports/final_summary.rpt
 	python3 scripts/check_route.py rach_top $(TOP)/reports/route_summary.rpt
 	tests/check_route_bad.sh
+	LAYOUT_TOOL=$(LAYOUT_TOOL) BUILD=$(BUILD) tests/stage_summary_bad.sh
 
 ci-early: ci-flow
 	signoff run signoff/rach_part.toml --early $(PART)/3_place.def --out $(BUILD)/signoff/ci_part_early -j $(THREADS)

@@ -17,6 +17,12 @@ def listed(items, level, check):
     return any(item == f'{level}:{check}' or item.startswith(f'{level}:{check}:') for item in items)
 
 
+# A slack figure of the flow's summary is excused only by a row of its own check, mode and corner, such as
+# rach_part:slack:setup/func/SS for setup at SS. The flow times the functional mode.
+def slack_listed(items, level, kind, corner):
+    return f'{level}:slack:{kind}/func/{corner}' in items
+
+
 def main(argv):
     if len(argv) not in (3, 4):
         print('usage: check_route.py LEVEL SUMMARY [PENDING]')
@@ -25,10 +31,11 @@ def main(argv):
     pending = argv[3] if len(argv) == 4 else 'signoff/pending'
     fields = {}
     patterns = {
-        'setup': r'^setup_worst_\S+\s+(-?[0-9.]+)\s*$',
-        'hold': r'^hold_worst_\S+\s+(-?[0-9.]+)\s*$',
-        'drc': r'^router_drc_markers\s+([0-9]+)\s*$',
+        'setup': r'^setup_worst_(\S+)\s+(-?[0-9.]+)\s*$',
+        'hold': r'^hold_worst_(\S+)\s+(-?[0-9.]+)\s*$',
+        'drc': r'^router_drc_markers()\s+([0-9]+)\s*$',
     }
+    corners = {}
     try:
         text = open(summary).read()
     except OSError as error:
@@ -39,18 +46,25 @@ def main(argv):
         if match is None:
             print(f'FAIL  {level} {name}: no such line in {summary}')
             return 1
-        fields[name] = float(match.group(1))
+        corners[name] = match.group(1)
+        fields[name] = float(match.group(2))
     items = pending_items(pending)
 
     failed = False
-    for name, unit, check in (('setup', 'ps', 'slack'), ('hold', 'ps', 'slack'), ('drc', 'violations', 'drc')):
+    for name, unit in (('setup', 'ps'), ('hold', 'ps'), ('drc', 'violations')):
         value = fields[name]
         bad = value > 0 if name == 'drc' else value < 0
         shown = f'{value:g} {unit}'
+        if name == 'drc':
+            row = f'{level}:drc'
+            excused = listed(items, level, 'drc')
+        else:
+            row = f'{level}:slack:{name}/func/{corners[name]}'
+            excused = slack_listed(items, level, name, corners[name])
         if not bad:
             print(f'PASS  {level} {name} {shown}')
-        elif listed(items, level, check):
-            print(f'LISTED {level} {name} {shown} (signoff/pending has {level}:{check})')
+        elif excused:
+            print(f'LISTED {level} {name} {shown} (signoff/pending has {row})')
         else:
             print(f'FAIL  {level} {name} {shown}, not listed in signoff/pending')
             failed = True

@@ -137,6 +137,38 @@ proc read_text {file_name} {
   return $text
 }
 
+# WORST SLACK OVER PATH GROUPS
+# The timer lists slack by path group (clk, reg_clk, path delay, asynchronous), and the stage summary takes the
+# worst of them all. A line that is not a group and its slack gives NA, which the route gate fails.
+proc worst_group_slack {side corner} {
+  set text [command_text report_checks -path_delay $side -corner $corner -format slack_only]
+  set worst {}
+  set in_table 0
+  foreach line [split $text \n] {
+    set line [string trim $line]
+    if {$line eq ""} {
+      continue
+    }
+    if {[regexp {^-+(\s+-+)*$} $line]} {
+      set in_table 1
+      continue
+    }
+    if {!$in_table} {
+      continue
+    }
+    if {![regexp {^\S.*\s(-?[0-9]+(\.[0-9]+)?)$} $line -> slack]} {
+      return NA
+    }
+    if {$worst eq "" || $slack < $worst} {
+      set worst $slack
+    }
+  }
+  if {$worst eq ""} {
+    return NA
+  }
+  return $worst
+}
+
 # STAGE REPORTS
 # Setup at the slow corner and hold at the fast one, with area, hold buffers, Vt mix and the clock tree.
 proc report_stage {stage} {
@@ -156,10 +188,7 @@ proc report_stage {stage} {
 
   set lines {}
   foreach {label side corner} {setup max SS hold min FF} {
-    set text [command_text report_checks -path_delay $side -corner $corner -format slack_only]
-    set slack NA
-    regexp -line {^clk\s+(\S+)} $text -> slack
-    lappend lines "${label}_worst_$corner $slack"
+    lappend lines "${label}_worst_$corner [worst_group_slack $side $corner]"
   }
   lappend lines "setup_tns [string trim [command_text report_tns -max]]"
   lappend lines "hold_tns [string trim [command_text report_tns -min]]"
