@@ -41,10 +41,13 @@ or the layout run that covers the case. Pass or fail of each run is recorded wit
        window than the others and every search mixed windows under the wrong descriptor.
      - serious
      - A window ends at ``tlast`` or beat 320, is bad unless both coincide and keeps its bank turn. After a missing
-       ``tlast`` the writer drops beats to the next ``tlast``. The top skips a bad window, uses its descriptor and
-       returns an error beat.
+       ``tlast`` the writer drops beats to the next ``tlast``. After an early ``tlast`` on beat k, a piece whose
+       ``tlast`` falls on its beat 318 - k is the rest of that window and takes no turn, so a single misplaced
+       ``tlast`` costs its own window alone. The top skips a bad window, uses its descriptor and returns an error
+       beat.
      - ``+test=tlast`` (early and missing ``tlast`` on antenna 1, then on all four, ten good windows after each,
-       tags checked against the model).
+       tags checked against the model, and the ``tail`` case: ``tlast`` on beats 150 and 319 of window 2 on antenna
+       0, windows 3 to 7 checked against the model). Model self-checks.
    * - 4
      - With ``rst_n`` alone the ``clk`` half of the register bridge cleared while the ``reg_clk`` half kept its
        toggles. A spurious ``reg_ack`` rose, the last write repeated after the release and a write made during the

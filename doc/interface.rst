@@ -197,10 +197,12 @@ alpha = +1. A front end that delivers the conjugate (Q negated) gives no correla
    * - [32s+31:32s+16]
      - sample s, Q
 
-A window is 320 beats with ``tlast`` on the last one. Sample n of a window (n = 0 to 1,279) is sample n mod 4 of beat
-n/4, rounded down. A window with an early or a missing ``tlast`` is closed bad and skipped, as the window writer rules
-of the specification state. It sets the antenna's STATUS bit. After ``rst_n`` the first beat accepted on a stream is
-beat 0 of a window, so a source restarts at a window boundary.
+A window is 320 beats with ``tlast`` on the last one. Sample n of a window (n = 0 to 1,279) is sample n mod 4 of
+beat n/4, rounded down. A window with an early or a missing ``tlast`` is closed bad and skipped, as the window
+writer rules of the specification state. It sets the antenna's STATUS bit. After an early ``tlast`` on beat k, a
+piece of exactly 319 - k beats with ``tlast`` on its last beat is taken as the rest of the same window, so the next
+window keeps its number. After ``rst_n`` the first beat accepted on a stream is beat 0 of a window, so a source
+restarts at a window boundary.
 
 Windows are numbered w = 0, 1, 2 and on from reset, searched or skipped alike. Window w combines bank turn w of each
 antenna with descriptor w, both counted from 0 since reset.

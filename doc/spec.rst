@@ -143,6 +143,11 @@ A window ends at its ``tlast`` or at beat 320, whichever comes first.
      - bad (early ``tlast``)
      - used
      - one pulse
+     - next window, which may be the tail
+   * - tail: right after an early ``tlast`` on beat k, ``tlast`` on beat 318 - k
+     - rest of the bad window
+     - not used
+     - none
      - next window
    * - beat 319 without ``tlast``
      - bad (missing ``tlast``)
@@ -157,14 +162,22 @@ that the turn it uses is a real one. A ``tlast`` ends drop mode. If the ``tlast`
 is the one that brought the count to 320, its turn is the one just used. A ``tlast`` at a lower count ends the tail
 of an overlong window and uses no turn.
 
+A ``tlast`` inside a window closes it early, and the rest of the same window then follows. After an early ``tlast``
+on beat k, the writer takes a piece whose ``tlast`` falls on its beat 318 - k as that rest, since both pieces
+together make 320 beats. The piece is written to the next bank but closes nothing, uses no turn and gives no
+``smp_error``, and the window after it starts a turn as usual. A piece with an earlier ``tlast`` is a new short
+window, closed bad with a turn of its own, and one that passes beat 318 - k is an ordinary window.
+
 Every close, good or bad, raises ``win_ready[b]`` for its bank b, and a bad close also raises ``win_bad[b]``.
 ``smp_error`` pulses for one cycle at every bad close, including a turn used in drop mode. Because a bad window
 keeps its bank turn, all four partitions hold window n in the same bank.
 
-There is one known limit. After a lost ``tlast``, a short window (fewer than 320 beats) is dropped as the tail of
-the overlong one and takes no turn. That antenna then runs one window behind the others until the next reset. The
-writer cannot tell a short window from the tail of an overlong one, and the case needs two faults on one antenna in
-a row. The lost ``tlast`` sets the antenna's STATUS bit, so software sees that the fault happened.
+There are two known limits, and each needs two faults on one antenna in a row. After a lost ``tlast``, a short
+window (fewer than 320 beats) is dropped as the tail of the overlong one and takes no turn. After an early ``tlast``
+on beat k, a short window of exactly 319 - k beats is taken as the rest of the broken window and takes no turn. In
+both cases that antenna then runs one window behind the others until the next reset, because the writer cannot
+tell such a short window from the tail of a broken one. The first fault sets the antenna's STATUS bit, so software
+sees that it happened.
 
 Staging and derotation
 ~~~~~~~~~~~~~~~~~~~~~~

@@ -37,6 +37,7 @@ class Case:
         self.descriptors = []
         self.writes = []
         self.alternate_writes = None
+        self.queued = 0                         # last descriptors that no window takes
 
     def tag(self):
         return int(self.generator.randint(0, 1 << 32, dtype=np.int64))
@@ -180,6 +181,21 @@ def drop_case():
     return case
 
 
+def tail_case():
+    case = Case("tail", 909)
+    for window in range(8):
+        case.add_window(same_on_all(lambda a: model.burst_signal(model.TS0, 100 + 100 * window, 4000)), sigma=100.0)
+
+    # Antenna 0 ends window 2 early on beat 150 and sends the rest of it at once, tlast on beat 319 again
+    early = 2 * model.WINDOW_BEATS + 150
+    case.streams[0][early] = (1, case.streams[0][early][1])
+
+    # Plain tags, and a ninth descriptor that no window takes
+    case.descriptors = [model.descriptor(0x8000 + window, 7) for window in range(9)]
+    case.queued = 1
+    return case
+
+
 def seqcommit_case():
     case = Case("seqcommit", 606)
     for window in range(10):
@@ -219,7 +235,7 @@ def workload_case():
 
 
 CASE_BUILDERS = (bursts_case, traffic_case, head_only_case, fullscale_case, tlast_case, drop_case, seqcommit_case,
-                 workload_case)
+                 workload_case, tail_case)
 
 
 # FILES
@@ -240,7 +256,7 @@ def write_case(case, folder):
     assert len(case.descriptors) <= MAX_DESCRIPTORS
     assert len(expected) <= MAX_EXPECTED and (alternate is None or len(alternate) <= MAX_EXPECTED)
     assert len(case.writes) <= MAX_WRITES
-    assert result["turns"] == [len(case.descriptors)] * ANTENNAS, (case.name, result["turns"])
+    assert result["turns"] == [len(case.descriptors) - case.queued] * ANTENNAS, (case.name, result["turns"])
 
     for antenna, stream in enumerate(case.streams):
         write_lines(folder / f"ant{antenna}.hex", [f"{tlast:01x}{tdata:032x}" for tlast, tdata in stream])

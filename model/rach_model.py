@@ -307,6 +307,8 @@ class WindowWriter:
         self.dropping = False
         self.dropped = 0
         self.dropped_turns = 0
+        self.tail_beats = None                  # length of the piece that completes a window closed early
+        self.tails = 0
 
     def feed(self, tdata, tlast):
         """Take one accepted beat; returns the Turn it closes, or None."""
@@ -327,8 +329,17 @@ class WindowWriter:
             return None
         beats = self.beats
         self.beats = []
+        tail_beats = self.tail_beats
+        self.tail_beats = None
+
+        # A piece whose tlast brings the window closed early to 320 beats is its tail and uses no turn
+        if tlast and len(beats) == tail_beats:
+            self.tails += 1
+            return None
         if tlast:
             good = len(beats) == WINDOW_BEATS
+            if not good:
+                self.tail_beats = WINDOW_BEATS - len(beats)
             return Turn(good, beats, "good" if good else "early")
         self.dropping = True
         self.dropped = 0

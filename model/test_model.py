@@ -212,6 +212,58 @@ def test_lost_tlast_rejects_short_window():
     expect_failure(check_lost_tlast, model.WINDOW_BEATS - 1)
 
 
+# TAIL OF A WINDOW CLOSED EARLY
+def pieces(*lengths):
+    """Marked pieces of the given lengths, tlast on the last beat of each, or none where the length is negative."""
+    stream = []
+    for marker, length in enumerate(lengths, 1):
+        stream += marked_window(marker, abs(length), -1 if length < 0 else None)
+    return stream
+
+
+def check_tail_rule():
+    full = model.WINDOW_BEATS
+    expected = {
+        # tlast on beat 150, then the rest of the window
+        (full, 151, 169, full): ["good", "early", "good"],
+        # tlast on beat 318 and a one-beat tail
+        (319, 1, full): ["early", "good"],
+        # tail one beat short or one beat long: a window of its own
+        (151, 168, full): ["early", "early", "good"],
+        (151, 170, full): ["early", "early", "good"],
+        # a short window arms the rule again with its own length
+        (100, 50, 270, full): ["early", "early", "good"],
+        # a piece without tlast is a new window and loses its tlast, then drop mode ends without a turn
+        (151, -full, 169, full): ["early", "missing", "good"],
+        # neither a missing tlast nor the tlast that ends drop mode arms the rule
+        (-full, full, full): ["missing", "dropped", "good"],
+        (-full, 100, 220, full): ["missing", "early", "good"],
+    }
+    for lengths, reasons in expected.items():
+        turns = model.antenna_turns(pieces(*lengths))
+        assert [turn.reason for turn in turns] == reasons, (lengths, turns)
+        assert turns[-1].beats == [tdata for _, tdata in marked_window(len(lengths))], lengths
+
+
+def test_tail_rule():
+    check_tail_rule()
+
+
+def test_tail_rule_rejects_writer_without_it():
+    # Seen to fail when an early tlast arms nothing: the tail then closes a second bad window with its own turn
+    class Unarmed(model.WindowWriter):
+        def feed(self, tdata, tlast):
+            self.tail_beats = None
+            return super().feed(tdata, tlast)
+
+    original = model.WindowWriter
+    model.WindowWriter = Unarmed
+    try:
+        expect_failure(check_tail_rule)
+    finally:
+        model.WindowWriter = original
+
+
 # TONE WINDOW
 def tone_noise(level, real_error=(0, 0), square_error=False):
     """Noise mean of the seqcommit tone window under the new set, with the real sums of one sequence off by an

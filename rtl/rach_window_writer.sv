@@ -55,6 +55,8 @@ module rach_window_writer
   logic [BEAT_WIDTH-1:0] beat_count;
   logic                  dropping;
   logic [BEAT_WIDTH-1:0] drop_count;
+  logic                  tail_armed;
+  logic [BEAT_WIDTH-1:0] tail_beat;
 
   // TURN DECISIONS
   // blocked is registered from the next state rather than decoded from the state, so the write decision is
@@ -63,6 +65,8 @@ module rach_window_writer
   logic take;
   logic write;
   logic window_close;
+  logic early_close;
+  logic tail_close;
   logic drop_turn;
   logic turn;
   logic turn_bad;
@@ -70,9 +74,15 @@ module rach_window_writer
   assign take = head_valid && !blocked;
   assign write = take && !dropping;
   assign window_close = write && (head_last || beat_count == LAST_BEAT);
+  assign early_close = window_close && head_last && beat_count != LAST_BEAT;
   assign drop_turn = take && dropping && drop_count == LAST_BEAT;
-  assign turn = window_close || drop_turn;
+  assign turn = (window_close && !tail_close) || drop_turn;
   assign turn_bad = drop_turn || !(head_last && beat_count == LAST_BEAT);
+
+  // TAIL OF A BROKEN WINDOW
+  // After a tlast on beat k, a piece whose tlast falls on its beat 318 - k completes 320 beats. It is taken as
+  // the rest of the window that the early tlast closed, so it uses no bank turn and reports no second error.
+  assign tail_close = window_close && tail_armed && head_last && beat_count == tail_beat;
 
   // SRAM WRITE
   assign write_address = beat_count[BEAT_WIDTH-1:1];
@@ -87,6 +97,8 @@ module rach_window_writer
   logic [BEAT_WIDTH-1:0] beat_count_next;
   logic                  dropping_next;
   logic [BEAT_WIDTH-1:0] drop_count_next;
+  logic                  tail_armed_next;
+  logic [BEAT_WIDTH-1:0] tail_beat_next;
   logic [1:0]            win_ready_next;
   logic [1:0]            win_bad_next;
   logic                  hold_valid_next;
@@ -97,6 +109,8 @@ module rach_window_writer
     beat_count_next = beat_count;
     dropping_next = dropping;
     drop_count_next = drop_count;
+    tail_armed_next = tail_armed;
+    tail_beat_next = tail_beat;
     win_ready_next = win_ready & ~bank_free;
     win_bad_next = win_bad;
 
@@ -106,6 +120,8 @@ module rach_window_writer
 
     if (window_close) begin
       beat_count_next = '0;
+      tail_armed_next = early_close && !tail_close;
+      tail_beat_next = LAST_BEAT - 1'b1 - beat_count;
       if (!head_last) begin
         dropping_next = 1'b1;
         drop_count_next = '0;
@@ -144,6 +160,8 @@ module rach_window_writer
       beat_count <= '0;
       dropping <= 1'b0;
       drop_count <= '0;
+      tail_armed <= 1'b0;
+      tail_beat <= '0;
       win_ready <= '0;
       win_bad <= '0;
       smp_error <= 1'b0;
@@ -157,6 +175,8 @@ module rach_window_writer
       beat_count <= beat_count_next;
       dropping <= dropping_next;
       drop_count <= drop_count_next;
+      tail_armed <= tail_armed_next;
+      tail_beat <= tail_beat_next;
       win_ready <= win_ready_next;
       win_bad <= win_bad_next;
       smp_error <= turn && turn_bad;
