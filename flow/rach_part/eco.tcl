@@ -56,6 +56,7 @@ unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin $eco_slew_margin
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -sequence vt_swap
+swap_late_paths $final_setup_margin
 
 # HOLD
 # The routed block keeps the hold margin of the earlier stages; only ends that miss hold outright get

@@ -13,6 +13,7 @@ foreach corner $signoff_corners {
   read_spef -corner $corner $build_dir/5_1_eco.spef
 }
 repair_timing -setup -sequence vt_swap -setup_margin $final_setup_margin
+swap_late_paths $final_setup_margin
 
 # SLEW ON EXTRACTED WIRES
 # A net that the reroute has lengthened can come out over the kit's 320 ps slew limit. Its driver goes to SLVT
