@@ -17,10 +17,14 @@ def listed(items, level, check):
     return any(item == f'{level}:{check}' or item.startswith(f'{level}:{check}:') for item in items)
 
 
-# A slack figure of the flow's summary is excused only by a row of its own check, mode and corner, such as
-# rach_part:slack:setup/func/SS for setup at SS. The flow times the functional mode.
-def slack_listed(items, level, kind, corner):
-    return f'{level}:slack:{kind}/func/{corner}' in items
+# A slack figure of the flow's summary is excused only by a row of its own check, mode and corner: the sign-off
+# command's row, such as rach_part:slack:setup/func/SS, or the project's own row for the flow's figure alone, such
+# as route-rach_part-setup-SS. The flow times the functional mode.
+def slack_row(items, level, kind, corner):
+    for row in (f'{level}:slack:{kind}/func/{corner}', f'route-{level}-{kind}-{corner}'):
+        if row in items:
+            return row
+    return None
 
 
 def main(argv):
@@ -59,8 +63,8 @@ def main(argv):
             row = f'{level}:drc'
             excused = listed(items, level, 'drc')
         else:
-            row = f'{level}:slack:{name}/func/{corners[name]}'
-            excused = slack_listed(items, level, name, corners[name])
+            row = slack_row(items, level, name, corners[name])
+            excused = row is not None
         if not bad:
             print(f'PASS  {level} {name} {shown}')
         elif excused:

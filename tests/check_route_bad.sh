@@ -16,9 +16,10 @@ gate() {
   done
 }
 
-# A setup row of this level excuses setup alone, and a hold row at FF hold alone
+# A setup row of this level excuses setup alone, and a hold row at FF, the command's or the project's, hold alone
 gate tests/cases/route_bad/pending 1 "LISTED:setup FAIL:hold FAIL:drc"
 gate tests/cases/route_bad/pending_hold 1 "FAIL:setup LISTED:hold FAIL:drc"
+gate tests/cases/route_bad/pending_project 1 "FAIL:setup LISTED:hold FAIL:drc"
 
 # A missing summary must fail too
 python3 scripts/check_route.py rach_part tests/cases/route_bad/missing.rpt tests/cases/route_bad/pending >/dev/null
