@@ -17,7 +17,8 @@ report_stage eco_before
 # over the registers of both levels, and at 625 ps it read the top's port paths up to 8 ps worse than the
 # top's own timing did (res_ready into the result queue, whose registers stand 7 ps before that mean).
 # Hold needs only what the flat timing of both levels takes off, so its margin is half that of the earlier
-# stages.
+# stages. Hold buffers can land on a port path that had just met setup, so the late paths are swapped to SLVT
+# once more after them.
 set eco_setup_margin 12
 set before [layout_snapshot]
 remove_fillers
@@ -26,6 +27,7 @@ match_top_latency SS {}
 repair_design_with_test_ports
 repair_timing -setup -setup_margin $eco_setup_margin
 repair_timing -hold -hold_margin [expr {$hold_margin / 2.0}]
+swap_late_paths $eco_setup_margin [expr {$hold_margin / 2.0}]
 
 # Every cell that stood before the repair is locked, so legalizing moves only the cells that it added or
 # resized.

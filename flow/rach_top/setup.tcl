@@ -1,4 +1,5 @@
 source [file dirname [info script]]/../common/setup.tcl
+source [file dirname [info script]]/../common/late_paths.tcl
 
 set design rach_top
 set sdc_file $::env(SDC_FILE)
