@@ -270,7 +270,8 @@ or the layout run that covers the case. Pass or fail of each run is recorded wit
        less the spread of the pair's taps (30 ps, constraint budgets note), and both checks of the path are
        judged together in flat timing.
      - Flat timing's cross-spine rows at SS and FF (runs grade-1 with grade-3d: +54.3 ps setup at SS, +46.5 ps
-       hold at FF) and the partition's hold with the derived budget (+9.8 ps at FF, run grade-1).
+       hold at FF; run signoff-9: +51.3 and +45.4 ps) and the partition's hold with the derived budget (+9.8 ps at
+       FF, run grade-1; +4.5 ps at sign-off in run signoff-9).
    * - S3
      - No room for the candidate fixes: about 290 um2 before the partition passes 63% utilization and about
        6.4 mW before its 88.5 mW cap. A staging copy per engine group costs about 2,100 um2 and 14 mW.

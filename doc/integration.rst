@@ -533,8 +533,11 @@ frozen group), so the SoC's floorplan does not move.
      - unchanged
 
 The layouts inside are new: the partition is built again from its release 1.2 RTL at 625 ps, and the top from the
-present RTL by its regular flow, with the interrupt's logic in it. Only the chains' combined add changed in the RTL,
-with the same six edges from a tail's output to the combined register.
+present RTL by its regular flow, with the interrupt's logic in it. Two changes in the RTL: the chains' combined add,
+with the same six edges from a tail's output to the combined register, and the window writer, which takes the rest
+of a window cut by one early ``tlast`` as that window's tail (interface specification, Sample streams). A source
+that sends a window in two pieces therefore loses that window alone, where release 1.2 also shifted the antenna
+by a window until the next ``rst_n``.
 
 Sign-off results
 ----------------

@@ -973,11 +973,16 @@ What closed it, the largest first:
 - At the top, the layout tool's high effort, the top's tree aimed at the partition's mean register latency with a
   finer trim of its delay chain, and 12 ps in hand in the top's ECO, because flat timing counts the port budgets
   from the mean over both levels.
+- Threshold swaps on the routed levels that take the slowest stage of each late path to SLVT one at a time
+  (``flow/common/late_paths.tcl``), where the repair's own swaps set the farthest ends apart: in the partition's
+  ECO and final stages, and in the top's after its hold buffers, with 20 ps in hand at the top's final stage for
+  flat timing (run signoff-8).
 
-The cross-spine path, planned at 438 ps of the 625 ps cycle, reads +59.8 ps of setup at SS and +45.6 ps of hold at
-FF in flat timing on the sign-off parasitics of run signoff-7 (+54.3 and +46.5 ps with grade-1 and grade-3d), so it
-needed none of the planned 20 ps gap. The partition's own timing of the same paths, which counts the head from
-the plan's 200 ps input budget, reads -2.5 ps at SS in the sign-off run (a listed miss, constraint budgets note).
+The cross-spine path, planned at 438 ps of the 625 ps cycle, reads +51.3 ps of setup at SS and +45.4 ps of hold at
+FF in flat timing on the sign-off parasitics of run signoff-9 (+59.8 and +45.6 ps in run signoff-7), so it needed
+none of the planned 20 ps gap. The partition's own timing of the same paths, which counts the head from the plan's
+200 ps input budget, reads +6.8 ps at SS in the sign-off run of signoff-9 (-2.5 ps in signoff-7, on another draw of
+placement).
 
 Power
 -----
@@ -1014,7 +1019,7 @@ Power on the workload
 
 Power is the sign-off command's figure at the typical corner, with the activity of its gate-level run of the bench
 case ``workload`` (6,904 ns, 10,153 cycles at 680 ps, searches in 63% of them; 6,394 ns at 625 ps) and 6 mW for each
-SRAM on top of its Liberty power. At 625 ps the partition draws 81.7 mW and the block 386.3 mW (run signoff-7),
+SRAM on top of its Liberty power. At 625 ps the partition draws 81.6 mW and the block 385.7 mW (run signoff-9),
 against 77.4 mW and 366.2 mW at 680 ps in release 1.1, within the caps of 88.5 mW and 415 mW. The tables below are
 those of the 680 ps releases. ``make power-units`` groups the command's own power of each instance by unit and kind.
 Registers go by name, the clock network is traced from the clock ports, and every logic cell is shared equally
@@ -1290,8 +1295,8 @@ Sizes
 The first estimate was 68,000 cells for a partition at E = 6 and 30,000 for the top. Synthesis at SS with the
 project's settings (registers kept, scan flops not yet swapped in) gives the counts below, from the sign-off runs of
 run signoff-4, the build of release 1.1 (the E = 7 figure is a trial synthesis of the first RTL). At 625 ps,
-synthesis at high effort gives 55,908 partition cells and 28,422 top cells, and 65,728 and 38,274 placed (run
-signoff-7).
+synthesis at high effort gives 56,282 partition cells and 28,422 top cells, and 66,706 and 37,739 placed (run
+signoff-9).
 
 .. list-table::
    :header-rows: 1

@@ -635,3 +635,113 @@ estimates unless the row says sign-off; area is standard-cell area without the m
      - 0
      - 6,001
      - `grade-625 <grade-625.rst>`_
+   * - tail-1
+     - rach_part
+     - final, present RTL with the tail rule, ECO by the repair's threshold swaps alone
+     - -27.3
+     - -366.3
+     - +8.1
+     - left to the detailed router
+     - 0
+     - 11,104
+     - `signoff-8 <signoff-8.rst>`_
+   * - tail-2
+     - rach_part
+     - tail-1's routed block with the late-path swaps in the ECO and final stages (taken)
+     - -0.09
+     - -0.09
+     - +5.5
+     - left to the detailed router
+     - 0
+     - 11,104
+     - `signoff-8 <signoff-8.rst>`_
+   * - tail-3
+     - rach_part
+     - tree, a BUFx2 leaf before the neighbour add's clock pins (80 ps at SS); hold buffers on its carry paths
+     - -9.8
+     - -38.9
+     - -23.1
+     - not run
+     - not run
+     - not kept
+     - `signoff-8 <signoff-8.rst>`_
+   * - tail-4
+     - rach_part
+     - route, a BUFx12f leaf before the neighbour add's clock pins; -21.3 after the ECO's swaps
+     - -36.0
+     - not kept
+     - +8.1
+     - left to the detailed router
+     - not kept
+     - not kept
+     - `signoff-8 <signoff-8.rst>`_
+   * - tail-5
+     - rach_part
+     - detailed route, tail-4 with the energy ports padded first: 102 router violations, extraction refused
+     - -55.5 (global route)
+     - not kept
+     - +1.7 (global route)
+     - left to the detailed router
+     - 102
+     - not kept
+     - `signoff-8 <signoff-8.rst>`_
+   * - tail-6
+     - rach_part
+     - final, the energy ports padded first alone
+     - -12.4
+     - not kept
+     - +4.6
+     - left to the detailed router
+     - 0
+     - not kept
+     - `signoff-8 <signoff-8.rst>`_
+   * - signoff-8
+     - rach_part
+     - sign-off: 27 groups passed, slack failed only on the stale setup row
+     - +6.8
+     - 0
+     - +4.5
+     - none
+     - 0
+     - 11,106
+     - `signoff-8 <signoff-8.rst>`_
+   * - signoff-8
+     - rach_top
+     - sign-off: 27 groups passed, levels failed, IR open; flat timing -9.0 ps on a stream port
+     - +0.6
+     - 0
+     - +9.1
+     - none
+     - 0
+     - 5,958
+     - `signoff-8 <signoff-8.rst>`_
+   * - top-swap
+     - rach_top
+     - final, signoff-8's routed top with the late-path swaps after the hold buffers; flat +5.0 ps
+     - +20.0
+     - 0
+     - +10.0
+     - none
+     - not run
+     - not kept
+     - `signoff-8 <signoff-8.rst>`_
+   * - signoff-9
+     - rach_part
+     - sign-off: SIGNOFF PASS, 28 groups
+     - +6.8
+     - 0
+     - +4.5
+     - none
+     - 0
+     - 11,106
+     - `signoff-8 <signoff-8.rst>`_
+   * - signoff-9
+     - rach_top
+     - sign-off: SIGNOFF OPEN, 28 groups passed, IR open ('tool:' row); flat +7.3 ps setup, +4.5 ps hold
+     - +10.2
+     - 0
+     - +9.1
+     - none
+     - 0
+     - 5,958
+     - `signoff-8 <signoff-8.rst>`_

@@ -176,6 +176,10 @@ the partition's slack group alone read setup -0.7 ps at SS on one end (``nrg_in_
 ``nrg_in`` hold at FF on signoff-7's final partition had been +14.3 ps in the flow's timing, so a slightly larger
 delay there is the next candidate, judged with the flat timing of both checks.
 
+The window writer's tail rule then drew a new partition, and runs signoff-8 and signoff-9 (runs/signoff-8.rst)
+closed the grade with threshold swaps on the late paths of both routed levels: the partition signed off at +6.8 ps
+setup at SS, and flat timing passed at +7.3 ps.
+
 Unchecked or open
 -----------------
 

@@ -10,7 +10,7 @@ Releases 1.0 to 1.2 run at 1.47 GHz (680 ps) for a 1,200-carrier pool. The prese
 
 ![Routed top level: four partitions in mirrored pairs across the spine, the arm with four SRAMs, the notch at the north-east](doc/layout.png)
 
-The picture is the top routed at 625 ps in run signoff-7, a clean `make signoff` of commit 5b0e352, drawn as
+The picture is the top routed at 625 ps in run signoff-9, a clean `make signoff` of commit b7d215c, drawn as
 `make doc/layout.png` draws it; the routed partition of the same run is doc/part_layout.png.
 
 **This design is not signed off.** The latest release is 1.2 (commit 12112d4). Its top fails the command's IR group
@@ -18,17 +18,13 @@ alone, which puts each partition's whole power at the partition's center (a 'too
 [signoff/pending](signoff/pending)); the project's flat IR check, which draws each partition's current over its own
 grid, stands in and passes.
 
-The 1.6 GHz grade is closed in the flow and in flat timing, with the same pins and function, but not yet
-released. Run signoff-7, a clean `make signoff` of commit 5b0e352, passed 27 groups at the partition and failed
-slack on two items: the neighbour add at -2.5 ps at SS against the plan's 200 ps input budget of `nrg_in` (flat
-timing reads +59.8 ps on those paths), and the shift mode's hold at -12.4 ps against a 0 ps minimum, which commit
-5d4b9f2 derives as in the functional mode. The top failed crossings (the scan input's functional-mode paths into
-the partitions, listed since commit 43287b2) and levels (the partition's verdict), with IR open. Every own check
-passed. Run grade-8 repeated both sign-off runs on signoff-7's layouts with the configuration of commit f7eff43
-(`--record`, so without the record group): the partition gave SIGNOFF OPEN with only its listed setup row open,
-and the top SIGNOFF OPEN with 27 groups passed and only IR (the 'tool:' row) and levels (the partition's OPEN
-verdict) open. The release of 1.3, with its renewed record and its release run, has not been made. The work is in
-[runs/grade-625.rst](runs/grade-625.rst) and the specification (section Timing at 625 ps).
+The 1.6 GHz grade, with the same pins and the window writer's tail rule (interface specification, Sample streams),
+is signed off at the partition and closed at the top but for that IR row, and is not yet released. Run signoff-9, a
+clean `make signoff` of commit b7d215c with `--record`, gave SIGNOFF PASS at the partition (28 groups) and SIGNOFF
+OPEN at the top (28 groups), with IR open at the partitions' centers as before. Every own check of `make signoff`
+passed, flat timing across both levels among them. The release of 1.3, a release run of the command on a clean
+checkout with `--release`, has not been made. The work is in [runs/grade-625.rst](runs/grade-625.rst),
+[runs/signoff-8.rst](runs/signoff-8.rst) and the specification (section Timing at 625 ps).
 
 | Release | Commit | What changed | Partition | Top |
 |---|---|---|---|---|
@@ -47,15 +43,12 @@ sources from commit a580145. The present main builds both levels by their regula
 
 ## Targets and results
 
-Figures come from run signoff-7 ([runs/grade-625.rst](runs/grade-625.rst)): a clean clone of commit 5b0e352 with an
-empty build/, `make signoff SIGNOFF_RUN=signoff-7 SIGNOFF_ARGS=--record SIGNOFF_JOBS=8` (1 h 55 min), both levels
-built at 625 ps by the committed scripts. Commits after it change no layout: they change the shift mode's SDC, which
-the flow does not read, the sign-off configurations and pending list, documents, and the top's latency trim
-(b78f538, a shared lookup and a guard, whose ECO stage wrote a byte-identical DEF on signoff-7's routed top); the partition's slack group
-alone on signoff-7's layout with the present constraints is run grade-6. "Partition run" and "top run" are the
-whole sign-off runs, "flat timing" is `make flat-timing` on both levels' netlists with the sign-off runs'
-parasitics, and "flat IR" is `make ir-flat`. Every figure that rests on the SRAM, whose kit view is typical only
-(derated by 10%), is an estimate.
+Figures come from run signoff-9 ([runs/signoff-8.rst](runs/signoff-8.rst)): a clean clone of commit b7d215c with
+an empty build/, `make signoff SIGNOFF_RUN=signoff-9 SIGNOFF_ARGS=--record SIGNOFF_JOBS=8` (1 h 23 min), both levels
+built at 625 ps by the committed scripts. Commits after it change documents, the run records and the recorded
+figures (runs/signoff.csv), not the layouts. "Partition run" and "top run" are the whole sign-off runs, "flat
+timing" is `make flat-timing` on both levels' netlists with the sign-off runs' parasitics, and "flat IR" is `make
+ir-flat`. Every figure that rests on the SRAM, whose kit view is typical only (derated by 10%), is an estimate.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -65,71 +58,73 @@ parasitics, and "flat IR" is `make ir-flat`. Every figure that rests on the SRAM
 | Register, interrupt and reset runs at 680 ps | all pass | 9 of 9 | make bench-680 |
 | Mutants | the command's bars | partition 100% (control 90%), top 96.7% (control 95%) | partition run, top run |
 | Coverage | 90% of lines and branches | partition 97.8% and 95.0%, top 99.4% and 98.6% | partition run, top run |
-| Equivalence, final netlist against RTL | proved | proved at both levels by `make eq-part eq-top` (certificate checked), the top's planted fault rejected in 33 s; the command's equiv group passes at both levels | make signoff, partition run, top run |
-| Partition setup at SS | slack at least 0 | -2.5 ps on three neighbour add ends (listed; the flow's own timing reads +0.40 ps) | partition run |
-| Partition hold at FF | slack at least 0 | +9.7 ps (functional); the shift mode's -12.4 ps in signoff-7 reads +9.7 ps with the present shift SDC | partition run, run grade-6 |
-| Top setup at SS | slack at least 0 | +9.1 ps (by the partitions' views) | top run |
-| Top hold at FF | slack at least 0 | +8.6 ps | top run |
-| Flat setup and hold across both levels | slack at least 0 | +5.8 ps at SS, +8.6 ps at FF, both modes, every corner | flat timing |
-| Cross-spine neighbour add | slack at least 0 | +59.8 ps setup at SS, +45.6 ps hold at FF | flat timing |
+| Equivalence, final netlist against RTL | proved | proved at both levels by `make eq-part eq-top` (certificate checked), the top's planted fault rejected in 37 s; the command's equiv group passes at both levels | make signoff, partition run, top run |
+| Partition setup at SS | slack at least 0 | +6.8 ps (the flow's own final timing reads -0.09 ps on the same neighbour add end, a project row in signoff/pending for CI's route gate) | partition run |
+| Partition hold at FF | slack at least 0 | +4.5 ps, both modes | partition run |
+| Top setup at SS | slack at least 0 | +10.2 ps (by the partitions' views) | top run |
+| Top hold at FF | slack at least 0 | +9.1 ps | top run |
+| Flat setup and hold across both levels | slack at least 0 | +7.3 ps at SS, +4.5 ps at FF, both modes, every corner | flat timing |
+| Cross-spine neighbour add | slack at least 0 | +51.3 ps setup at SS, +45.4 ps hold at FF | flat timing |
 | Slew, capacitance, fanout | Liberty's limits | clean at SS, TT and FF in both modes at both levels | partition run, top run |
-| Insertion delay over both levels | at most 646 ps | 406.5 ps at SS, registers and SRAM clock pins | flat timing |
-| Skew over both levels | at most 120 ps | 22.7 ps at SS, registers and SRAM clock pins | flat timing |
-| Tap-to-tap spread | at most 15 ps | 7.1 ps at SS | flat timing |
-| Port registers from the mean arrival | within 30 ps | 6.4 ps at SS | flat timing |
-| `reg_irq` and register port budgets | 2.2 ns on `reg_clk` | `reg_clk` paths +2,261.2 ps setup at SS, +17.4 ps hold at FF | top run, flat timing |
-| Static IR drop, block | 3% per rail | 1.28% VDD, 1.29% VSS | flat IR |
-| Static IR drop, partition's share | 1% | 0.73% VDD, 0.69% VSS (0.68% in the partition's own run) | flat IR, partition run |
-| Static IR drop, top's share | 2% | 1.13% VDD, 1.28% VSS; the command reads 2.33% and 3.07% at the partitions' centers (open, a limit of the command) | flat IR, top run |
+| Insertion delay over both levels | at most 646 ps | 429.5 ps at SS, registers and SRAM clock pins | flat timing |
+| Skew over both levels | at most 120 ps | 32.2 ps at SS, registers and SRAM clock pins | flat timing |
+| Tap-to-tap spread | at most 15 ps | 8.7 ps at SS | flat timing |
+| Port registers from the mean arrival | within 30 ps | 7.8 ps at SS (12.6 ps at FF) | flat timing |
+| `reg_irq` and register port budgets | 2.2 ns on `reg_clk` | `reg_clk` paths +2,235.2 ps setup at SS, +19.2 ps hold at FF | top run, flat timing |
+| Static IR drop, block | 3% per rail | 1.31% VDD, 1.39% VSS | flat IR |
+| Static IR drop, partition's share | 1% | 0.65% VDD, 0.74% VSS (0.69% in the partition's own run) | flat IR, partition run |
+| Static IR drop, top's share | 2% | 1.03% VDD, 1.16% VSS; the command reads 2.33% and 3.06% at the partitions' centers (open, a limit of the command) | flat IR, top run |
 | DRC | no class beyond a stock block's | clean at both levels | partition run, top run |
 | LVS | clean | clean at both levels | partition run, top run |
 | Router DRC | none | 0 at both levels | partition run, top run |
-| Pins, pin order and outline | release 1.2's | 0 changes in each, against release 1.2's final top DEF (run signoff-6) | make pins-1.2 |
+| Pins, pin order and outline | release 1.2's | 0 changes in each on run signoff-7's top against release 1.2's final top DEF (run signoff-6); signoff-9's top is placed by the same, unchanged pin script and was not compared, since release 1.2's build was not made again | make pins-1.2 |
 | Partition die | at most 28,600 um2 | 173.016 x 165.24 um, 28,589 um2 | partition run |
 | Block die | at most 203,000 um2 | 394.848 x 514.080 um, 202,983 um2 | top run |
-| Partition utilization | 62% | 61.8% | partition run, make targets |
+| Partition utilization | 62% | 62.0% | partition run, make targets |
 | Channels between partitions | at most 12 um | 9.72 to 10.8 um | make targets |
-| Hold buffers | under 7% of cell area | partition 1.45%, top 4.55%, block 1.82% | make targets |
-| SLVT share | at most 32% of cells | partition 19.2%, top 11.8%, block 18.3% | make targets |
-| Scan | 36 chains, every register | 36 chains, 8 of 1,677 per partition, 2,781, 2,782, 2,782 and 91 at the top, 592 bits each shifted without error | make scan-part scan-top |
-| Partition cells (plan 68,000) | 1.5 times 136,000 | 55,908 synthesized, 65,728 placed | partition run |
-| Top cells (plan 30,000) | 1.5 times 60,000 | 28,422 synthesized, 38,274 placed | top run |
-| Power on the workload at 625 ps, typical corner | partition at most 88.5 mW, block at most 415 mW | partition 81.7 mW, block 386.3 mW (release 1.2 at 680 ps: 77.4 and 366.2 mW) | partition run, top run |
+| Hold buffers | under 7% of cell area | partition 1.75%, top 4.07%, block 2.02% | make targets |
+| SLVT share | at most 32% of cells | partition 19.8%, top 9.3%, block 18.5% | make targets |
+| Scan | 36 chains, every register | 36 chains, 8 of 1,678 or 1,679 per partition, 2,781, 2,782, 2,782 and 91 at the top, 592 bits each shifted without error | make scan-part scan-top |
+| Partition cells (plan 68,000) | 1.5 times 136,000 | 56,282 synthesized, 66,706 placed | partition run |
+| Top cells (plan 30,000) | 1.5 times 60,000 | 28,422 synthesized, 37,739 placed | top run |
+| Power on the workload at 625 ps, typical corner | partition at most 88.5 mW, block at most 415 mW | partition 81.6 mW, block 385.7 mW (release 1.2 at 680 ps: 77.4 and 366.2 mW) | partition run, top run |
 
 ## What is closed and what is open
 
 Closed: the specification, interface, integration notes and review table (doc/); the reference model and its
 generated cases; the RTL of both levels, frozen at commit 7ab07ee with the outline in the specification (section RTL
-freeze), three changes after it and, for the 1.6 GHz grade, the split of the chains' combined add; the bench with
-twelve runs, mutants and coverage, locked for the grade and unchanged; constraints for both modes at both levels,
-with every figure that stands for one `clk` period written from it; both levels placed, routed with no router DRC
-violation and streamed to GDS by their regular flows; partition views per corner, each in a session of its own;
-the scripted H-tree; 36 scan chains that hold every register, with a shift simulation through all of them; flat
-timing across both levels in both modes at every corner; the flat IR check of the assembled block; the hand-off
-folder with its manifest (`make handoff`); equivalence, the scan shift simulations, the floorplan check, the
-four-state check, the route gate, the scan ports' structure and the planted-fault tests in CI, with both levels
-built through detailed routing. For the grade: the table of failing ends by unit (`make timing-units`), the
-register, interrupt and reset runs of the locked bench at 680 ps (`make bench-680`), the power dump at the
-designs' clock, the top's pins, pin order and outline shown equal to release 1.2's (`make pins-1.2`).
+freeze), three changes after it and, for the 1.6 GHz grade, the split of the chains' combined add and the window
+writer's tail rule; the bench with twelve runs, mutants and coverage, whose tlast run now also takes the tail case;
+constraints for both modes at both levels, with every figure that stands for one `clk` period written from it; both
+levels placed, routed with no router DRC violation and streamed to GDS by their regular flows; partition views per
+corner, each in a session of its own; the scripted H-tree; 36 scan chains that hold every register, with a shift
+simulation through all of them; flat timing across both levels in both modes at every corner; the flat IR check of
+the assembled block; the hand-off folder with its manifest (`make handoff`); equivalence, the scan shift
+simulations, the floorplan check, the four-state check, the route gate (worst slack over every path group, each
+figure excused only by a row of its own check and corner), the scan ports' structure and the planted-fault tests in
+CI, with both levels built through detailed routing. For the grade: the partition signed off at 625 ps, the table of
+failing ends by unit (`make timing-units`), the register, interrupt and reset runs of the locked bench at 680 ps
+(`make bench-680`), the power dump at the designs' clock, and the top's pins, pin order and outline shown equal to
+release 1.2's on run signoff-7's top (`make pins-1.2`).
 
 Open (in signoff/pending):
 
-- the partition's setup at SS on three ends of the neighbour add, -2.5 ps against the plan's 200 ps input budget of
-  `nrg_in` (run signoff-7). The head's own output needs 184 ps, and flat timing reads +59.8 ps on these paths. A
-  build with a 190 ps budget drew a partition that missed elsewhere (runs/grade-625.rst).
 - the top's static IR drop as the command judges it, where the command puts each partition's whole power at its
   center. The flat IR check stands in. The row is a limit of the command ('tool:'), so the block is not signed off.
+  Run signoff-9 tried it again and read the same figures.
+- the partition flow's own final setup at SS, -0.09 ps on the neighbour add (a project row, `route-rach_part-setup-SS`,
+  which CI's route gate reads), where the command reads the same layout at +6.8 ps. Every cell on the path is SLVT.
 
-Not done: release 1.3. Its record renewal (`--record` once the layouts are final) and its release run (a clean
-checkout, `make signoff`, then `signoff run signoff/NAME.toml --release` at each level) have not been made, and the
-hand-off views of the grade are those of run signoff-7, which is no release.
+Not done: release 1.3. The record is renewed from run signoff-9 (runs/signoff.csv), but the release run (a clean
+checkout, `make signoff SIGNOFF_RUN=NAME SIGNOFF_ARGS=--release SIGNOFF_JOBS=8`) has not been made, and the hand-off
+views of the grade are those of run signoff-9, which is no release. `make pins-1.2` was not run on signoff-9's top.
 
-Met but thin: the partition's own setup in the flow (+0.40 ps at SS, run signoff-7), which the command reads at
--2.5 ps on the neighbour add. Each run at 625 ps is a single draw of placement, and a change to the partition's
-netlist or constraints draws a new one (runs/grade-625.rst, run grade-5). The power dump runs at 626 ps, because
-the simulator's 1 ps step takes a half period of 313 ps. Not met: CI took 35 minutes on a clean clone of
-commit e4ecbb0 and 47 minutes on one of fb39667 beside a sign-off run, above its 30-minute aim; most of it is the
-command's mutants and the partition's ECO.
+Met but thin: the top's setup at sign-off (+10.2 ps) and the flat setup (+7.3 ps), which rest on 194 threshold swaps
+of the top's final stage on the stream paths up the spine (runs/signoff-8.rst), and the flat hold (+4.5 ps, inside
+the partition). Each run at 625 ps is a single draw of placement, and a change to the partition's netlist or
+constraints draws a new one (runs/grade-625.rst, runs/signoff-8.rst). The power dump runs at 626 ps, because the
+simulator's 1 ps step takes a half period of 313 ps. CI on a clean clone of commit b7d215c with an empty HOME took
+26 minutes beside a sign-off run, within its 30-minute aim.
 
 The top's own equivalence run (`make eq-top`) starts from both resets, held for 8 ticks, because the search of the
 equivalence tool from any power-up did not give the same answer on the same inputs. Its planted fault (`make
@@ -147,7 +142,7 @@ form.
 ```
 make                 # both levels to GDS and the hand-off folder build/handoff with its MANIFEST.rst
 make ci              # the test command: what CI runs
-make signoff SIGNOFF_RUN=signoff-8   # every level to GDS, the hand-off folder, both sign-off runs, the own checks
+make signoff SIGNOFF_RUN=signoff-10  # every level to GDS, the hand-off folder, both sign-off runs, the own checks
 make timing-units LEVEL=rach_part STAGE=3_place   # failing setup ends of a stage database by unit and kind
 make bench-680       # the locked bench's register, interrupt and reset runs again at 680 ps
 make pins-1.2 RELEASE_1_2_DEF=...   # the top's pins, pin order and outline against release 1.2's final DEF
