@@ -31,7 +31,7 @@ checkout with `--release`, has not been made. The work is in [runs/grade-625.rst
 | 1.0 | c9126b9 | first hand-off ([runs/release-1.0.rst](runs/release-1.0.rst)) | SIGNOFF PASS | SIGNOFF FAIL on ir alone ('tool:' row) |
 | 1.1 | a580145 | clock gates for power: partition 98.3 to 77.4 mW, block 461.6 to 366.2 mW ([runs/release-1.1.rst](runs/release-1.1.rst)) | SIGNOFF PASS | SIGNOFF FAIL on ir alone ('tool:' row) |
 | 1.2 | 12112d4 | IRQ_ENABLE and `reg_irq` by a functional ECO on release 1.1's routed top ([runs/release-1.2.rst](runs/release-1.2.rst)) | SIGNOFF PASS | SIGNOFF FAIL on ir and record at the release commit, whose record held release 1.1's figures; on ir alone with the record renewed by commit 3cfe9f1 ('tool:' row) |
-| 1.3 | not made | the 1.6 GHz grade at 625 ps, same pins and function ([runs/grade-625.rst](runs/grade-625.rst)) | | |
+| 1.3 | not made | the 1.6 GHz grade at 625 ps, same pins; the window writer's tail rule ([runs/grade-625.rst](runs/grade-625.rst), [runs/signoff-8.rst](runs/signoff-8.rst)) | | |
 
 Release 1.0 is rebuilt from its own commit: `git checkout c9126b9`, then `make signoff SIGNOFF_ARGS=--record
 SIGNOFF_JOBS=8` from an empty build/ (that commit's `make signoff` takes no run name), then `signoff run
@@ -45,8 +45,8 @@ sources from commit a580145. The present main builds both levels by their regula
 
 Figures come from run signoff-9 ([runs/signoff-8.rst](runs/signoff-8.rst)): a clean clone of commit b7d215c with
 an empty build/, `make signoff SIGNOFF_RUN=signoff-9 SIGNOFF_ARGS=--record SIGNOFF_JOBS=8` (1 h 23 min), both levels
-built at 625 ps by the committed scripts. Commits after it change documents, the run records and the recorded
-figures (runs/signoff.csv), not the layouts. "Partition run" and "top run" are the whole sign-off runs, "flat
+built at 625 ps by the committed scripts. Commits after it change documents, the run records, the texts of the
+pending rows and the recorded figures (runs/signoff.csv), not the layouts. "Partition run" and "top run" are the whole sign-off runs, "flat
 timing" is `make flat-timing` on both levels' netlists with the sign-off runs' parasitics, and "flat IR" is `make
 ir-flat`. Every figure that rests on the SRAM, whose kit view is typical only (derated by 10%), is an estimate.
 
