@@ -181,7 +181,8 @@ Each stream is AXI4-Stream with ``tdata``, ``tvalid``, ``tlast`` and ``tready`` 
 
 A beat carries four complex samples of 16-bit two's complement I and Q. Sample 0 is the earliest. A burst must
 arrive as I + jQ = A exp(j phi) with phi as in 3GPP TS 45.004, so that the phase rises by pi/2 over a symbol for
-alpha = +1. A front end that delivers the conjugate (Q negated) gives no correlation peak at all.
+alpha = +1. A front end that delivers the conjugate (Q negated) finds no burst at its lag and can report false
+peaks at other lags.
 
 .. list-table::
    :header-rows: 1

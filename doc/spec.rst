@@ -172,12 +172,15 @@ Every close, good or bad, raises ``win_ready[b]`` for its bank b, and a bad clos
 ``smp_error`` pulses for one cycle at every bad close, including a turn used in drop mode. Because a bad window
 keeps its bank turn, all four partitions hold window n in the same bank.
 
-There are two known limits, and each needs two faults on one antenna in a row. After a lost ``tlast``, a short
+There are three known limits, and each needs two faults on one antenna in a row. After a lost ``tlast``, a short
 window (fewer than 320 beats) is dropped as the tail of the overlong one and takes no turn. After an early ``tlast``
 on beat k, a short window of exactly 319 - k beats is taken as the rest of the broken window and takes no turn. In
 both cases that antenna then runs one window behind the others until the next reset, because the writer cannot
-tell such a short window from the tail of a broken one. The first fault sets the antenna's STATUS bit, so software
-sees that it happened.
+tell such a short window from the tail of a broken one. After an early ``tlast`` on beat k, a rest of the window
+that ends before its beat 318 - k, because it is cut again or has lost beats, is a new short window with a turn of
+its own, and so is each further piece that is not the rest of the piece before it. That antenna is then out of step
+with the others, by one window for each such turn, until the next reset. The first fault sets the antenna's STATUS
+bit, so software sees that it happened.
 
 Staging and derotation
 ~~~~~~~~~~~~~~~~~~~~~~
