@@ -7,13 +7,12 @@ the spine, and the descriptor, result, register and scan ports sit on the west e
 formats and the registers are given in the Pinfish-RACH interface specification, and the design behind them in the
 Pinfish-RACH specification.
 
-The figures below come from the run of record of release 1.1, signoff-4, a clean ``make signoff`` run of commit
-a580145. It rebuilt the partition and the top from the committed scripts, wrote the hand-off views from the two
-layouts, ran the sign-off command on each level, and ran flat timing and the flat IR check on the sign-off runs'
-files. Release 1.2 adds an interrupt output to release 1.1's layout by an ECO (section Changes from release 1.1 to
-1.2). Release 1.2's figures are in its release record. The 1.6 GHz grade rebuilds both layouts at 625 ps with the
-same pins (section Changes from release 1.2 for the 1.6 GHz grade); its figures are in its runs' records until its
-release run.
+The figures below come from the run of record of release 1.3, release-1.3, a clean ``make signoff`` run of
+commit 1aeb358 under the release bars. It rebuilt the partition and the top at 625 ps from the committed scripts,
+wrote the hand-off views from the two layouts, ran the sign-off command on each level, and ran flat timing and the
+flat IR check on the sign-off runs' files. Release 1.3 is the 1.6 GHz grade, which also serves the 1.47 GHz part,
+with release 1.2's pins, pin order and outline (section Changes from release 1.2 to 1.3). Releases 1.1 and 1.2, at
+680 ps, have their figures in their release records.
 
 Outline and notch
 -----------------
@@ -29,7 +28,7 @@ Pinfish-RACH specification, sections Floorplan and RTL freeze).
    :header-rows: 1
 
    * - Item
-     - As built in signoff-4
+     - As built in release-1.3
    * - partition (each of four)
      - 173.016 x 165.240 um
    * - bounding box
@@ -68,7 +67,7 @@ south end of its window at four M4 tracks.
    * - Ports
      - Edge, layer
      - Pitch
-     - Place in signoff-4 (um)
+     - Place in release-1.3 (um)
    * - ``ant0_*``, ``ant1_*``, ``rst_n`` (263 pins)
      - south, M5
      - 0.288 um (every sixth track)
@@ -89,17 +88,16 @@ south end of its window at four M4 tracks.
      - west, M4
      - 0.192 um
      - y = 447.7 to 460.2
-   * - ``reg_*`` (81 pins)
+   * - ``reg_*`` (82 pins)
      - west, M4
      - 0.192 um
-     - y = 473.4 to 488.8
+     - y = 473.4 to 489.0
 
 Antennas 0 and 2 stand west of the spine's center and antennas 1 and 3 east of it, so each stream reaches its side
 of the spine without crossing the others. ``clk`` stands on M7 at the spine's center (x = 197.456 um) and ``rst_n``
 on M5 just east of it (x = 197.916 um). ``reg_clk`` and ``reg_rst_n`` open the register group at its south end
-(y = 473.436 and 473.628 um). Release 1.2 adds ``reg_irq`` to the register group on M4, which makes it 82 pins. It
-takes the next place after ``reg_rdata[31]`` at the same 0.192 um pitch (y = 488.988 um at its center), the last
-pin of the group.
+(y = 473.436 and 473.628 um), and ``reg_irq`` closes it, in the next place after ``reg_rdata[31]`` at the same
+0.192 um pitch (y = 488.988 um at its center), as in release 1.2.
 
 Power
 -----
@@ -116,7 +114,7 @@ M9 straps only, since M1 to M9 are closed elsewhere in the LEF.
      - Direction
      - Width
      - Pitch of each net
-     - Place in signoff-4
+     - Place in release-1.3
    * - M9 (supply pins)
      - north to south
      - 2 um
@@ -150,14 +148,14 @@ landing raises the drop.
      - Figure
      - Source
    * - block power
-     - 366.2 mW
-     - signoff-4, top
+     - 385.7 mW
+     - release-1.3, top
    * - partition power, each of four
-     - 77.4 mW
-     - signoff-4, partition
+     - 81.6 mW
+     - release-1.3, partition
    * - top cells and SRAMs
-     - 56.8 mW
-     - flat IR check in signoff-4
+     - 59.2 mW
+     - flat IR check in release-1.3
    * - each SRAM, added to its own view's power
      - 6 mW
      - the Pinfish-RACH specification, section Power
@@ -175,25 +173,25 @@ block's drop between the two levels.
      - Limit
      - Run
    * - block, both levels
-     - 1.08%
-     - 1.22%
+     - 1.31%
+     - 1.39%
      - 3%
-     - flat IR check in signoff-4
+     - flat IR check in release-1.3
    * - top's share
-     - 1.02%
-     - 1.14%
+     - 1.03%
+     - 1.16%
      - 2%
-     - flat IR check in signoff-4
+     - flat IR check in release-1.3
    * - partitions' share
-     - 0.56%
-     - 0.59%
+     - 0.65%
+     - 0.74%
      - 1%
-     - flat IR check in signoff-4
+     - flat IR check in release-1.3
    * - partition on its own pins
-     - 0.48%
-     - 0.48%
+     - 0.55%
+     - 0.69%
      - 1%
-     - signoff-4, partition
+     - release-1.3, partition
 
 The sign-off command's own IR check of the top reads higher, because it puts each partition's power on a few nodes
 at its center. That is a limit of the check (see Open items).
@@ -201,7 +199,7 @@ at its center. That is a limit of the check (see Open items).
 Clocks
 ------
 
-``clk`` (625 ps for the 1.6 GHz grade, 680 ps in releases 1.0 to 1.2) enters on M7 at the south edge at the spine. A scripted H-tree (``htree.tcl`` of the hand-off
+``clk`` (625 ps in release 1.3, 680 ps in releases 1.0 to 1.2) enters on M7 at the south edge at the spine. A scripted H-tree (``htree.tcl`` of the hand-off
 views) takes it up the spine on M7 to a split midway between the two pairs' clock pins, out on two arms of equal
 length, and over M6 stubs of equal length to the four partition clock pins, which face each other across the spine.
 A fifth tap of the same length feeds the top's own tree for the spine and the arm. The tree's buffers are placed by
@@ -219,28 +217,28 @@ double width.
      - Top's tap (ps)
      - Tap spread (ps)
    * - SS
-     - 109.7
-     - 109.6
-     - 112.2
-     - 112.0
-     - 105.1
-     - 7.1
+     - 114.2
+     - 114.1
+     - 115.9
+     - 115.8
+     - 107.2
+     - 8.7
    * - TT
-     - 88.1
-     - 88.0
-     - 90.7
-     - 90.6
-     - 85.0
-     - 5.7
+     - 92.1
+     - 92.0
+     - 93.9
+     - 93.8
+     - 86.8
+     - 7.1
    * - FF
-     - 76.7
-     - 76.6
-     - 79.6
-     - 79.4
-     - 74.4
-     - 5.1
+     - 80.5
+     - 80.4
+     - 82.6
+     - 82.5
+     - 76.2
+     - 6.4
 
-The taps and their spread come from flat timing on the parasitics of signoff-4 (spread at most 15 ps).
+The taps and their spread come from flat timing on the parasitics of release-1.3 (spread at most 15 ps).
 
 The port budgets count from the mean clock arrival at the block's registers, so the SoC must balance the clock of
 the registers that face the block's ports against that mean, measured from the block's ``clk`` pin. The block's
@@ -256,29 +254,30 @@ builder.
      - Latest clock pin over both levels (ps)
      - Skew over both levels (ps)
    * - SS
-     - 374.16
-     - 347.78 and 400.53
-     - 414.7
-     - 26.5
+     - 375.99
+     - 349.30 and 402.68
+     - 429.5
+     - 32.2
    * - TT
-     - 293.63
-     - 273.59 and 313.68
-     - 325.2
-     - 19.5
+     - 294.02
+     - 273.78 and 314.27
+     - 340.2
+     - 27.2
    * - FF
-     - 251.34
-     - 234.58 and 268.10
-     - 279.5
-     - 16.8
+     - 251.36
+     - 234.40 and 268.33
+     - 294.1
+     - 28.5
 
 The means are those of the hand-off views, which the plain constraints take. The latest clock pin and the skew come
-from flat timing in signoff-4 (limits 646 ps and 120 ps), over every register and the 20 SRAM clock pins of both
+from flat timing in release-1.3 (limits 646 ps and 120 ps), over every register and the 20 SRAM clock pins of both
 levels. Each SRAM's clock passes a clock gate that is a sink of its level's register tree, and the skew with the
 SRAM clock pins equals that of the registers alone. Flat timing also puts every port register on ``clk`` within
-12.5 ps of the mean arrival over both levels at SS (limit 30 ps).
+7.8 ps of the mean arrival over both levels at SS, 10.8 ps at TT and 12.6 ps at FF (limit 30 ps).
 
 ``reg_clk`` (5 ns, asynchronous to ``clk``) enters on M4 on the arm's west edge among the register pins and has a
-small tree of its own for 89 registers in the arm, with a mean arrival of 160.36 ps at SS (hand-off views). It needs
+small tree of its own for the 91 registers of scan chain 35 in the arm, with a mean arrival of 143.40 ps at SS
+(hand-off views). It needs
 no balancing against ``clk``.
 
 Port timing
@@ -321,9 +320,9 @@ inside are bounded to one ``clk`` period (625 ps) for skew and have no hold chec
 
 The block's constraints in the hand-off views are plain SDC, with the budgets resolved to numbers for each corner.
 An input delay adds the late mean under ``-max`` and the early mean under ``-min``, and an output delay subtracts
-the early mean under ``-max`` and the late mean under ``-min``. At SS the stream inputs therefore read 670.53 ps and
-347.78 ps against the ideal ``clk`` edge at the pin, and ``antN_tready`` reads -77.78 ps and -400.53 ps (hand-off
-views of signoff-4). The sign-off constraints name a register near the mean instead, and on outputs the timer then
+the early mean under ``-max`` and the late mean under ``-min``. At SS the stream inputs therefore read 672.68 ps and
+349.30 ps against the ideal ``clk`` edge at the pin, and ``antN_tready`` reads -79.30 ps and -402.68 ps (hand-off
+views of release-1.3). The sign-off constraints name a register near the mean instead, and on outputs the timer then
 credits the clock path that it shares with the launching register. The plain constraints take no such credit,
 because the SoC's register shares no clock path inside the block, so they read tighter on outputs.
 
@@ -401,29 +400,29 @@ holds both at 0.
    * - 0 to 7
      - ``u_part_sw``
      - ``clk``
-     - 1,677
+     - 1,678, and 1,679 in chains 3 and 7
    * - 8 to 15
      - ``u_part_se``
      - ``clk``
-     - 1,677
+     - 1,678, and 1,679 in chains 11 and 15
    * - 16 to 23
      - ``u_part_nw``
      - ``clk``
-     - 1,677
+     - 1,678, and 1,679 in chains 19 and 23
    * - 24 to 31
      - ``u_part_ne``
      - ``clk``
-     - 1,677
+     - 1,678, and 1,679 in chains 27 and 31
    * - 32 to 34
      - top
      - ``clk``
-     - 2,810
+     - 2,781, 2,782 and 2,782
    * - 35
      - top
      - ``reg_clk``
-     - 89
+     - 91
 
-The lengths are those of the scan shift simulation in signoff-4 (``make scan-part scan-top``), which shifted
+The lengths are those of the scan shift simulation in release-1.3 (``make scan-part scan-top``), which shifted
 592 bits through every chain at both levels without error. The kit's scan flop has only an inverted
 output, so a chain may invert its data, and the test patterns must follow each chain's polarity in the netlist. In
 shift mode every scan port has 2 ns of the 10 ns cycle outside the block.
@@ -435,7 +434,7 @@ Views
 ``MANIFEST.rst`` beside them, with the commit and the run that made each file. It never starts a flow stage.
 ``make signoff SIGNOFF_RUN=NAME`` collects the views as soon as both layouts are built, before either sign-off run
 can record its figures in the checkout, and in that step the manifest refuses a tree that differs from its commit
-or a run without a name. Release 1.1's manifest gives commit a580145 with a clean working tree and names signoff-4
+or a run without a name. Release 1.3's manifest gives commit 1aeb358 with a clean working tree and names release-1.3
 as the run of both layouts, from which every view comes.
 
 .. list-table::
@@ -503,19 +502,20 @@ in the reset lengths.
 The partitions keep their release 1.1 layout, and the top takes the change by an ECO on its release 1.1 layout.
 The views of release 1.2 carry the new pin.
 
-Changes from release 1.2 for the 1.6 GHz grade
-----------------------------------------------
+Changes from release 1.2 to 1.3
+-------------------------------
 
-The grade is one layout of both levels closed at 625 ps, which also serves the 1.47 GHz part. The function, the
-pins, the pin order and the outline are release 1.2's (``make pins-1.2`` compares them with the sign-off command's
-frozen group), so the SoC's floorplan does not move.
+Release 1.3 is the 1.6 GHz grade: one layout of both levels closed at 625 ps, which also serves the 1.47 GHz part.
+The pins, the pin order and the outline are release 1.2's, so the SoC's floorplan does not move: ``make pins-1.2``
+(the sign-off command's frozen group) found 0 changes in each on release 1.3's top against release 1.2's final top
+DEF, rebuilt from commit 12112d4.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
      - Release 1.2
-     - 1.6 GHz grade
+     - Release 1.3
    * - ``clk`` period in the SoC's constraints
      - 680 ps
      - 625 ps, or 680 ps for the 1.47 GHz part
@@ -532,8 +532,8 @@ frozen group), so the SoC's floorplan does not move.
      - 5 ns and 10 ns
      - unchanged
 
-The layouts inside are new: the partition is built again from its release 1.2 RTL at 625 ps, and the top from the
-present RTL by its regular flow, with the interrupt's logic in it. Two changes in the RTL: the chains' combined add,
+The layouts inside are new: both levels are built again at 625 ps by their regular flows, the top with the
+interrupt's logic in it. Two changes in the RTL: the chains' combined add,
 with the same six edges from a tail's output to the combined register, and the window writer, which takes the rest
 of a window cut by one early ``tlast`` as that window's tail (interface specification, Sample streams). A source
 that sends a window in two pieces therefore loses that window alone, where release 1.2 also shifted the antenna
@@ -542,51 +542,52 @@ by a window until the next ``rst_n``.
 Sign-off results
 ----------------
 
-In signoff-4 the sign-off command ran on each level, and the project's flat timing ran across both levels on the
-sign-off runs' netlists and parasitics.
+In release-1.3 the sign-off command ran on each level under the release bars, and the project's flat timing ran
+across both levels on the sign-off runs' netlists and parasitics.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - Partition (signoff-4)
-     - Top (signoff-4)
+     - Partition (release-1.3)
+     - Top (release-1.3)
    * - verdict
-     - SIGNOFF PASS, 27 checks passed
-     - SIGNOFF OPEN, 28 checks passed and the IR check open
+     - SIGNOFF PASS, 29 checks passed
+     - SIGNOFF FAIL, 29 checks passed and the IR check failed, since the release bars excuse no
+       pending row (see Open items)
    * - worst setup slack, SS
-     - +9.1 ps
-     - +9.5 ps
+     - +6.8 ps
+     - +10.2 ps
    * - worst hold slack, FF
-     - +1.6 ps
-     - +9.6 ps
+     - +4.5 ps
+     - +9.1 ps
    * - mean clock latency, SS
-     - 274 ps
-     - 378 ps
+     - 288 ps
+     - 381 ps
    * - clock skew
-     - 21 ps
-     - 16 ps
+     - 30 ps
+     - 17 ps
    * - port register skew, worst of both modes
      - 13.6 ps
-     - 7.2 ps
+     - 8.9 ps
 
 .. list-table::
    :header-rows: 1
 
-   * - Flat timing (signoff-4)
+   * - Flat timing (release-1.3)
      - Worst slack
      - Corner
    * - setup
-     - +8.9 ps
+     - +7.3 ps
      - SS
    * - hold
-     - +9.6 ps
+     - +4.5 ps
      - FF
    * - cross-spine neighbour add, setup
-     - +45.6 ps
+     - +51.3 ps
      - SS
    * - cross-spine neighbour add, hold
-     - +70.0 ps
+     - +45.4 ps
      - FF
 
 Flat timing passes in both modes at every corner.
@@ -607,15 +608,15 @@ Open items
 ----------
 
 The block is not signed off, because the top's IR check in the sign-off command stays open. Every other check of
-both levels passes in signoff-4, and so does the flat IR check.
+both levels passes in release-1.3, and so does the flat IR check.
 
-* The top's static IR drop as the sign-off command judges it reads 2.20% VDD and 2.90% VSS against the top's 2%
-  (signoff-4). The command puts each partition's whole power on the partition's pin nodes along its center line,
-  while a partition draws its current over its whole area through its M5 straps. The row is therefore recorded as a
-  limit of the command, and the flat IR check stands in for it (see Power). That check solves in the layout tool.
-  OpenROAD's solver, which reads more, passed on the files of signoff-4 too (1.39% for the block and 1.27% for
-  the top's share on VSS).
+* The top's static IR drop as the sign-off command judges it reads 2.33% VDD and 3.06% VSS against the top's
+  2% (release-1.3). The command puts each partition's whole power on the partition's pin nodes along its center
+  line, while a partition draws its current over its whole area through its M5 straps. The row is therefore
+  recorded as a limit of the command, and the flat IR check stands in for it (see Power). That check solves in the
+  layout tool. OpenROAD's solver, which reads more, passed on the files of release 1.1 too (1.39% for the block and
+  1.27% for the top's share on VSS, run signoff-4).
 
-Release 1.1 is the build of signoff-4. Under the release bars, which allow no open item, the partition gave SIGNOFF
-PASS and the top SIGNOFF FAIL on this IR row alone (runs/release-1.1.rst), so the block is released with that one
-listed miss.
+Under the release bars, which allow no open item, the partition gave SIGNOFF PASS and the top SIGNOFF FAIL on this
+IR row alone (runs/release-1.3.rst), so the block is released with that one listed miss, as releases 1.0 to 1.2
+were.

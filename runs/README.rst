@@ -745,3 +745,36 @@ estimates unless the row says sign-off; area is standard-cell area without the m
      - 0
      - 5,958
      - `signoff-8 <signoff-8.rst>`_
+   * - release-1.3
+     - rach_part
+     - sign-off under the release bars (clean clone of 1aeb358): SIGNOFF PASS, 29 groups; the same layout as
+       signoff-9
+     - +6.8
+     - 0
+     - +4.5
+     - none
+     - 0
+     - 11,106
+     - `release-1.3 <release-1.3.rst>`_
+   * - release-1.3
+     - rach_top
+     - sign-off under the release bars: SIGNOFF FAIL on IR alone ('tool:' row), 29 groups passed; flat +7.3 ps
+       setup, +4.5 ps hold; every own check passed
+     - +10.2
+     - 0
+     - +9.1
+     - none
+     - 0
+     - 5,958
+     - `release-1.3 <release-1.3.rst>`_
+   * - pins-1.2
+     - rach_top
+     - release 1.3's top against release 1.2's final top DEF (rebuilt from 12112d4): 0 changes in pins, pin order
+       and outline
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `release-1.3 <release-1.3.rst>`_

@@ -5,25 +5,24 @@ carrier pool for GSM and EC-GSM-IoT access bursts on four receive antennas, corr
 synch sequences at 1,024 lags, sets a CFAR threshold from the noise and reports up to four bursts per window with
 their timing advance to 1/16 symbol. It is built in ASAP7 as four copies of a hardened partition (`rach_part`, one
 antenna each) and a top level (`rach_top`) with the energy store, CFAR, queues, register port and the clock H-tree.
-Releases 1.0 to 1.2 run at 1.47 GHz (680 ps) for a 1,200-carrier pool. The present main holds the 1.6 GHz grade
-(625 ps) for the 1,600-carrier pool, which is to become release 1.3 and also serves the 1.47 GHz part.
+Releases 1.0 to 1.2 run at 1.47 GHz (680 ps) for a 1,200-carrier pool. Release 1.3 is the 1.6 GHz grade (625 ps)
+for the 1,600-carrier pool, and also serves the 1.47 GHz part.
 
 ![Routed top level: four partitions in mirrored pairs across the spine, the arm with four SRAMs, the notch at the north-east](doc/layout.png)
 
 The picture is the top routed at 625 ps in run signoff-9, a clean `make signoff` of commit b7d215c, drawn as
-`make doc/layout.png` draws it; the routed partition of the same run is doc/part_layout.png.
+`make doc/layout.png` draws it; the routed partition of the same run is doc/part_layout.png. Release 1.3's run
+rebuilt both layouts as the same DEF files.
 
-**This design is not signed off.** The latest release is 1.2 (commit 12112d4). Its top fails the command's IR group
-alone, which puts each partition's whole power at the partition's center (a 'tool:' row in
-[signoff/pending](signoff/pending)); the project's flat IR check, which draws each partition's current over its own
-grid, stands in and passes.
-
-The 1.6 GHz grade, with the same pins and the window writer's tail rule (interface specification, Sample streams),
-is signed off at the partition and closed at the top but for that IR row, and is not yet released. Run signoff-9, a
-clean `make signoff` of commit b7d215c with `--record`, gave SIGNOFF PASS at the partition (28 groups) and SIGNOFF
-OPEN at the top (28 groups), with IR open at the partitions' centers as before. Every own check of `make signoff`
-passed, flat timing across both levels among them. The release of 1.3, a release run of the command on a clean
-checkout with `--release`, has not been made. The work is in [runs/grade-625.rst](runs/grade-625.rst),
+**This design is not signed off.** The latest release is 1.3 (commit 1aeb358), the 1.6 GHz grade with release
+1.2's pins and the window writer's tail rule (interface specification, Sample streams). Its release run,
+release-1.3 (a clean checkout, `make signoff SIGNOFF_RUN=release-1.3 SIGNOFF_ARGS=--release SIGNOFF_JOBS=8`, 1 h
+31 min), gave SIGNOFF PASS at the partition (29 groups) and SIGNOFF FAIL at the top on the command's IR group alone
+(29 groups passed), which puts each partition's whole power at the partition's center (a 'tool:' row in
+[signoff/pending](signoff/pending)). The project's flat IR check, which draws each partition's current over its own
+grid, stands in and passes, and every own check of `make signoff` passed, flat timing across both levels among
+them. Releases 1.0 to 1.2 were released with the same one miss. The record is
+[runs/release-1.3.rst](runs/release-1.3.rst); the work is in [runs/grade-625.rst](runs/grade-625.rst),
 [runs/signoff-8.rst](runs/signoff-8.rst) and the specification (section Timing at 625 ps).
 
 | Release | Commit | What changed | Partition | Top |
@@ -31,7 +30,7 @@ checkout with `--release`, has not been made. The work is in [runs/grade-625.rst
 | 1.0 | c9126b9 | first hand-off ([runs/release-1.0.rst](runs/release-1.0.rst)) | SIGNOFF PASS | SIGNOFF FAIL on ir alone ('tool:' row) |
 | 1.1 | a580145 | clock gates for power: partition 98.3 to 77.4 mW, block 461.6 to 366.2 mW ([runs/release-1.1.rst](runs/release-1.1.rst)) | SIGNOFF PASS | SIGNOFF FAIL on ir alone ('tool:' row) |
 | 1.2 | 12112d4 | IRQ_ENABLE and `reg_irq` by a functional ECO on release 1.1's routed top ([runs/release-1.2.rst](runs/release-1.2.rst)) | SIGNOFF PASS | SIGNOFF FAIL on ir and record at the release commit, whose record held release 1.1's figures; on ir alone with the record renewed by commit 3cfe9f1 ('tool:' row) |
-| 1.3 | not made | the 1.6 GHz grade at 625 ps, same pins; the window writer's tail rule ([runs/grade-625.rst](runs/grade-625.rst), [runs/signoff-8.rst](runs/signoff-8.rst)) | | |
+| 1.3 | 1aeb358 | the 1.6 GHz grade at 625 ps, same pins; the window writer's tail rule ([runs/release-1.3.rst](runs/release-1.3.rst), [runs/grade-625.rst](runs/grade-625.rst), [runs/signoff-8.rst](runs/signoff-8.rst)) | SIGNOFF PASS | SIGNOFF FAIL on ir alone ('tool:' row) |
 
 Release 1.0 is rebuilt from its own commit: `git checkout c9126b9`, then `make signoff SIGNOFF_ARGS=--record
 SIGNOFF_JOBS=8` from an empty build/ (that commit's `make signoff` takes no run name), then `signoff run
@@ -39,14 +38,17 @@ signoff/NAME.toml --release -j 8` at each level into a folder of its own. Releas
 commit a580145 with `make signoff SIGNOFF_RUN=NAME SIGNOFF_ARGS=--record SIGNOFF_JOBS=8`, and release 1.2 from
 commit 12112d4 with `make signoff SIGNOFF_RUN=NAME SIGNOFF_ARGS=--release SIGNOFF_JOBS=8`, whose two sign-off runs
 then apply the release bars. Release 1.2's build needs the repository's history, since it takes release 1.1's
-sources from commit a580145. The present main builds both levels by their regular flows and no longer needs it.
+sources from commit a580145. Release 1.3 is rebuilt from commit 1aeb358 with `make signoff SIGNOFF_RUN=NAME
+SIGNOFF_ARGS=--release SIGNOFF_JOBS=8` from an empty build/ (about 1.5 hours); it builds both levels by their
+regular flows and needs no earlier commit.
 
 ## Targets and results
 
-Figures come from run signoff-9 ([runs/signoff-8.rst](runs/signoff-8.rst)): a clean clone of commit b7d215c with
-an empty build/, `make signoff SIGNOFF_RUN=signoff-9 SIGNOFF_ARGS=--record SIGNOFF_JOBS=8` (1 h 23 min), both levels
-built at 625 ps by the committed scripts. Commits after it change documents, the run records, the texts of the
-pending rows and the recorded figures (runs/signoff.csv), not the layouts. "Partition run" and "top run" are the whole sign-off runs, "flat
+Figures come from run release-1.3 ([runs/release-1.3.rst](runs/release-1.3.rst)): a clean clone of commit 1aeb358
+with an empty build/, `make signoff SIGNOFF_RUN=release-1.3 SIGNOFF_ARGS=--release SIGNOFF_JOBS=8` (1 h 31 min),
+both levels built at 625 ps by the committed scripts. It rebuilt the layouts of run signoff-9 (commit b7d215c,
+[runs/signoff-8.rst](runs/signoff-8.rst)) as the same files and read the same figures. Commits after 1aeb358 change
+documents and run records, not the layouts. "Partition run" and "top run" are the whole sign-off runs, "flat
 timing" is `make flat-timing` on both levels' netlists with the sign-off runs' parasitics, and "flat IR" is `make
 ir-flat`. Every figure that rests on the SRAM, whose kit view is typical only (derated by 10%), is an estimate.
 
@@ -77,7 +79,7 @@ ir-flat`. Every figure that rests on the SRAM, whose kit view is typical only (d
 | DRC | no class beyond a stock block's | clean at both levels | partition run, top run |
 | LVS | clean | clean at both levels | partition run, top run |
 | Router DRC | none | 0 at both levels | partition run, top run |
-| Pins, pin order and outline | release 1.2's | 0 changes in each on run signoff-7's top against release 1.2's final top DEF (run signoff-6); signoff-9's top is placed by the same, unchanged pin script and was not compared, since release 1.2's build was not made again | make pins-1.2 |
+| Pins, pin order and outline | release 1.2's | 0 changes in each on release 1.3's top against release 1.2's final top DEF, rebuilt from commit 12112d4 | make pins-1.2 |
 | Partition die | at most 28,600 um2 | 173.016 x 165.24 um, 28,589 um2 | partition run |
 | Block die | at most 203,000 um2 | 394.848 x 514.080 um, 202,983 um2 | top run |
 | Partition utilization | 62% | 62.0% | partition run, make targets |
@@ -105,19 +107,15 @@ figure excused only by a row of its own check and corner), the scan ports' struc
 CI, with both levels built through detailed routing. For the grade: the partition signed off at 625 ps, the table of
 failing ends by unit (`make timing-units`), the register, interrupt and reset runs of the locked bench at 680 ps
 (`make bench-680`), the power dump at the designs' clock, and the top's pins, pin order and outline shown equal to
-release 1.2's on run signoff-7's top (`make pins-1.2`).
+release 1.2's on release 1.3's top (`make pins-1.2`). Release 1.3, made by a release run on a clean checkout.
 
 Open (in signoff/pending):
 
 - the top's static IR drop as the command judges it, where the command puts each partition's whole power at its
   center. The flat IR check stands in. The row is a limit of the command ('tool:'), so the block is not signed off.
-  Run signoff-9 tried it again and read the same figures.
+  Runs signoff-9 and release-1.3 tried it again and read the same figures.
 - the partition flow's own final setup at SS, -0.09 ps on the neighbour add (a project row, `route-rach_part-setup-SS`,
   which CI's route gate reads), where the command reads the same layout at +6.8 ps. Every cell on the path is SLVT.
-
-Not done: release 1.3. The record is renewed from run signoff-9 (runs/signoff.csv), but the release run (a clean
-checkout, `make signoff SIGNOFF_RUN=NAME SIGNOFF_ARGS=--release SIGNOFF_JOBS=8`) has not been made, and the hand-off
-views of the grade are those of run signoff-9, which is no release. `make pins-1.2` was not run on signoff-9's top.
 
 Met but thin: the top's setup at sign-off (+10.2 ps) and the flat setup (+7.3 ps), which rest on 194 threshold swaps
 of the top's final stage on the stream paths up the spine (runs/signoff-8.rst), and the flat hold (+4.5 ps, inside
