@@ -107,7 +107,8 @@ figure excused only by a row of its own check and corner), the scan ports' struc
 CI, with both levels built through detailed routing. For the grade: the partition signed off at 625 ps, the table of
 failing ends by unit (`make timing-units`), the register, interrupt and reset runs of the locked bench at 680 ps
 (`make bench-680`), the power dump at the designs' clock, and the top's pins, pin order and outline shown equal to
-release 1.2's on release 1.3's top (`make pins-1.2`). Release 1.3, made by a release run on a clean checkout.
+release 1.2's on release 1.3's top (`make pins-1.2`); and release 1.3 itself, made by a release run on a clean
+checkout (run release-1.3).
 
 Open (in signoff/pending):
 
