@@ -158,9 +158,14 @@ doc/layout.png: $(README_PICTURE_SOURCE)
 SIGNOFF_FUNCTION := lock,design,bench,mutants,coverage
 CHECK_FLOORPLAN := QT_QPA_PLATFORM=offscreen openroad -exit -no_splash scripts/check_floorplan.tcl
 
-.PHONY: ci ci-model ci-function ci-flow ci-route ci-early ci-checks ci-floorplan
+.PHONY: ci ci-model ci-make ci-function ci-flow ci-route ci-early ci-checks ci-floorplan
 
-ci: ci-model ci-function ci-flow ci-route ci-early ci-checks
+ci: ci-model ci-make ci-function ci-flow ci-route ci-early ci-checks
+
+# The sign-off target's own logic with its steps replaced: its run name without SIGNOFF_RUN, the refusal of an
+# empty name, and the failure at the end after a failed step.
+ci-make:
+	tests/signoff_target.sh
 
 ci-model:
 	python3 model/test_model.py
@@ -320,12 +325,14 @@ pins-1.2:
 # Rebuilds every level to GDS and writes the hand-off folder, then runs the sign-off command on the partition and
 # then the top (one whole run at a time, since each needs up to 36 GB), then the own checks. Every step runs even
 # after a failure; the target fails at the end if any step failed, and each failure is the next work.
-# SIGNOFF_RUN names the run as runs/ does (signoff-4), and the manifest gives it for both layouts. SIGNOFF_ARGS
+# SIGNOFF_RUN names the run as runs/ does (signoff-4), and the manifest gives it for both layouts. Without a
+# name the run is named after the commit, signoff- and its first 12 hexadecimal digits (signoff-local outside a
+# Git checkout); an empty name given on the command line is refused. SIGNOFF_ARGS
 # passes options to both sign-off runs, such as --record after a change that moves the figures. The manifest is
 # written first and refuses a tree that differs from its commit, because --record rewrites runs/signoff.csv,
 # which is committed after the run. Flat timing, the flat IR check and the targets read the sign-off runs'
 # layouts, parasitics and power.
-SIGNOFF_RUN ?=
+SIGNOFF_RUN ?= signoff-$(or $(shell git rev-parse --short=12 HEAD 2>/dev/null),local)
 SIGNOFF_JOBS ?= 4
 SIGNOFF_ARGS ?=
 SIGNOFF_STEPS := \
@@ -348,6 +355,7 @@ SIGNOFF_STEPS := \
 .PHONY: signoff
 signoff:
 	@test -n "$(SIGNOFF_RUN)" || { echo "make signoff: name the run, such as SIGNOFF_RUN=signoff-4"; exit 2; }
+	@echo "== run $(SIGNOFF_RUN)"
 	@failed=0; for step in $(SIGNOFF_STEPS); do \
 	  echo "== $$step"; sh -c "$$step" || { echo "FAILED: $$step"; failed=1; }; \
 	done; exit $$failed

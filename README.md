@@ -142,7 +142,8 @@ form.
 ```
 make                 # both levels to GDS and the hand-off folder build/handoff with its MANIFEST.rst
 make ci              # the test command: what CI runs
-make signoff SIGNOFF_RUN=signoff-10  # every level to GDS, the hand-off folder, both sign-off runs, the own checks
+make signoff         # every level to GDS, the hand-off folder, both sign-off runs, the own checks; the run is
+                     # named signoff-COMMIT unless SIGNOFF_RUN names it (SIGNOFF_RUN=signoff-10)
 make timing-units LEVEL=rach_part STAGE=3_place   # failing setup ends of a stage database by unit and kind
 make bench-680       # the locked bench's register, interrupt and reset runs again at 680 ps
 make pins-1.2 RELEASE_1_2_DEF=...   # the top's pins, pin order and outline against release 1.2's final DEF
