@@ -196,6 +196,20 @@ def tail_case():
     return case
 
 
+def skid_case():
+    case = Case("skid", 1010)
+    for _ in range(6):
+        case.random_burst_window(1, (1500, 3000), 500.0)
+
+    # Window 2 ends early on beat 1 on antennas 0 and 2 and on beat 2 on antennas 1 and 3, and the rest of it
+    # follows at once as its tail (tlast on beat 319 again). The bench holds the descriptors back until windows 0
+    # and 1 fill both banks, so beats 0 to 2 of window 2 wait inside the block at the early tlast.
+    for antenna, early in enumerate((1, 2, 1, 2)):
+        beat = 2 * model.WINDOW_BEATS + early
+        case.streams[antenna][beat] = (1, case.streams[antenna][beat][1])
+    return case
+
+
 def seqcommit_case():
     case = Case("seqcommit", 606)
     for window in range(10):
@@ -235,7 +249,7 @@ def workload_case():
 
 
 CASE_BUILDERS = (bursts_case, traffic_case, head_only_case, fullscale_case, tlast_case, drop_case, seqcommit_case,
-                 workload_case, tail_case)
+                 workload_case, tail_case, skid_case)
 
 
 # FILES
