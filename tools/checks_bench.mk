@@ -32,3 +32,31 @@ bench-680-bad:
 	if ! grep -q '^FAIL  +test=regs .*$(BENCH_680_BAD_REASON)' $(BENCH_680_BAD_DIR)/check.log; then \
 	  echo "bench-680-bad: FAIL, the regs run did not fail on the changed beat"; exit 1; fi; \
 	echo "bench-680-bad: PASS, the changed beat fails the regs run"
+
+# SKID BENCH
+# The skid case at the top's ports (tb/rach_skid_tb.sv): with the descriptors held back and streams that never
+# stall, beats 1 and 2 of a window that ends early on beat 1 or 2 wait in the main and skid registers of each
+# stream slice. Its planted fault is the slice without the load of tlast from its skid register into its main
+# register, which every run of the block bench passes; the skid bench must fail on it at a result beat.
+BENCH_SKID_DIR := $(BUILD)/bench_skid
+BENCH_SKID_FAULT := m_tlast <= skid_last;
+
+.PHONY: bench-skid bench-skid-bad
+
+bench-skid:
+	tools/bench_skid.sh $(BENCH_SKID_DIR)/run rtl
+
+bench-skid-bad:
+	rm -rf $(BENCH_SKID_DIR)/bad_rtl
+	mkdir -p $(BENCH_SKID_DIR)/bad_rtl
+	cp rtl/*.sv $(BENCH_SKID_DIR)/bad_rtl/
+	sed 's/^\( *\)$(BENCH_SKID_FAULT)$$/\1;/' rtl/rach_stream_slice.sv > $(BENCH_SKID_DIR)/bad_rtl/rach_stream_slice.sv
+	@changed=$$(diff rtl/rach_stream_slice.sv $(BENCH_SKID_DIR)/bad_rtl/rach_stream_slice.sv | grep -c '^>'); \
+	if [ "$$changed" -ne 1 ]; then echo "bench-skid-bad: FAIL, $$changed lines changed in the slice, expected 1"; \
+	  exit 1; fi
+	@tools/bench_skid.sh $(BENCH_SKID_DIR)/bad $(BENCH_SKID_DIR)/bad_rtl > $(BENCH_SKID_DIR)/bad.log 2>&1; \
+	status=$$?; cat $(BENCH_SKID_DIR)/bad.log; \
+	if [ $$status -ne 1 ]; then echo "bench-skid-bad: FAIL, expected exit 1, got $$status"; exit 1; fi; \
+	if ! grep -q '^SKID FAIL: result beat' $(BENCH_SKID_DIR)/bad.log; then \
+	  echo "bench-skid-bad: FAIL, the skid bench did not fail on a result beat"; exit 1; fi; \
+	echo "bench-skid-bad: PASS, the slice without its skid tlast load fails the skid bench"
