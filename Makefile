@@ -158,9 +158,13 @@ doc/layout.png: $(README_PICTURE_SOURCE)
 SIGNOFF_FUNCTION := lock,design,bench,mutants,coverage
 CHECK_FLOORPLAN := QT_QPA_PLATFORM=offscreen openroad -exit -no_splash scripts/check_floorplan.tcl
 
-.PHONY: ci ci-model ci-make ci-function ci-flow ci-route ci-early ci-checks ci-floorplan
+.PHONY: ci ci-model ci-make ci-skid ci-function ci-flow ci-route ci-early ci-checks ci-floorplan
 
-ci: ci-model ci-make ci-function ci-flow ci-route ci-early ci-checks
+ci: ci-model ci-make ci-function ci-skid ci-flow ci-route ci-early ci-checks
+
+# The skid case at the top's ports, which the block bench does not offer, and its planted fault.
+ci-skid:
+	$(MAKE) bench-skid bench-skid-bad
 
 # The sign-off target's own logic with its steps replaced: its run name without SIGNOFF_RUN, the refusal of an
 # empty name, and the failure at the end after a failed step.
@@ -347,6 +351,7 @@ SIGNOFF_STEPS := \
 	"$(MAKE) targets" \
 	"$(MAKE) power-units power-units-bad" \
 	"$(MAKE) bench-680 bench-680-bad" \
+	"$(MAKE) bench-skid bench-skid-bad" \
 	"$(MAKE) scan-part scan-top" \
 	"$(MAKE) scan-ports scan-ports-bad" \
 	"$(MAKE) eq-part eq-top eq-top-bad" \

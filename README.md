@@ -48,7 +48,8 @@ Figures come from run release-1.3 ([runs/release-1.3.rst](runs/release-1.3.rst))
 with an empty build/, `make signoff SIGNOFF_RUN=release-1.3 SIGNOFF_ARGS=--release SIGNOFF_JOBS=8` (1 h 31 min),
 both levels built at 625 ps by the committed scripts. It rebuilt the layouts of run signoff-9 (commit b7d215c,
 [runs/signoff-8.rst](runs/signoff-8.rst)) as the same files and read the same figures. Commits after 1aeb358 change
-documents and run records, not the layouts. "Partition run" and "top run" are the whole sign-off runs, "flat
+documents, run records and tests (the skid bench, the sign-off target's test and its default run name), not the
+RTL, the constraints or the layout scripts. "Partition run" and "top run" are the whole sign-off runs, "flat
 timing" is `make flat-timing` on both levels' netlists with the sign-off runs' parasitics, and "flat IR" is `make
 ir-flat`. Every figure that rests on the SRAM, whose kit view is typical only (derated by 10%), is an estimate.
 
@@ -58,6 +59,7 @@ ir-flat`. Every figure that rests on the SRAM, whose kit view is typical only (d
 | Window time at six lag engines | at most 560 cycles | 533 cycles, 1,731 carriers at 1.6 GHz (1,648 at the limit) | bench `+test=workload`, both runs |
 | Bench, twelve runs at 625 ps | all pass | all pass on RTL and, in the gate simulation, on both levels' netlists from random starts | partition run, top run |
 | Register, interrupt and reset runs at 680 ps | all pass | 9 of 9 | make bench-680 |
+| Skid case at the top's ports (an early `tlast` in the stream slices' skid registers) | passes, and fails on the slice that loses its skid register's `tlast` | passes; that slice fails at result beat 9 (window 3), where all twelve runs of the block bench pass it | make ci-skid (commit 7e8c255) |
 | Mutants | the command's bars | partition 100% (control 90%), top 96.7% (control 95%) | partition run, top run |
 | Coverage | 90% of lines and branches | partition 97.8% and 95.0%, top 99.4% and 98.6% | partition run, top run |
 | Equivalence, final netlist against RTL | proved | proved at both levels by `make eq-part eq-top` (certificate checked), the top's planted fault rejected in 37 s; the command's equiv group passes at both levels | make signoff, partition run, top run |
@@ -103,12 +105,12 @@ corner, each in a session of its own; the scripted H-tree; 36 scan chains that h
 simulation through all of them; flat timing across both levels in both modes at every corner; the flat IR check of
 the assembled block; the hand-off folder with its manifest (`make handoff`); equivalence, the scan shift
 simulations, the floorplan check, the four-state check, the route gate (worst slack over every path group, each
-figure excused only by a row of its own check and corner), the scan ports' structure and the planted-fault tests in
-CI, with both levels built through detailed routing. For the grade: the partition signed off at 625 ps, the table of
-failing ends by unit (`make timing-units`), the register, interrupt and reset runs of the locked bench at 680 ps
-(`make bench-680`), the power dump at the designs' clock, and the top's pins, pin order and outline shown equal to
-release 1.2's on release 1.3's top (`make pins-1.2`); and release 1.3 itself, made by a release run on a clean
-checkout (run release-1.3).
+figure excused only by a row of its own check and corner), the scan ports' structure, the skid bench, the sign-off
+target's own logic and the planted-fault tests in CI, with both levels built through detailed routing. For the
+grade: the partition signed off at 625 ps, the table of failing ends by unit (`make timing-units`), the register,
+interrupt and reset runs of the locked bench at 680 ps (`make bench-680`), the power dump at the designs' clock, and
+the top's pins, pin order and outline shown equal to release 1.2's on release 1.3's top (`make pins-1.2`); and
+release 1.3 itself, made by a release run on a clean checkout (run release-1.3).
 
 Open (in signoff/pending):
 
@@ -146,6 +148,7 @@ make signoff         # every level to GDS, the hand-off folder, both sign-off ru
                      # named signoff-COMMIT unless SIGNOFF_RUN names it (SIGNOFF_RUN=signoff-10)
 make timing-units LEVEL=rach_part STAGE=3_place   # failing setup ends of a stage database by unit and kind
 make bench-680       # the locked bench's register, interrupt and reset runs again at 680 ps
+make bench-skid bench-skid-bad   # the skid case at the top's ports, and the slice fault that it must catch
 make pins-1.2 RELEASE_1_2_DEF=...   # the top's pins, pin order and outline against release 1.2's final DEF
 make flat-timing     # both levels flat, both modes, every corner (FLAT_SOURCE=signoff reads the sign-off runs' files)
 make targets         # the targets that the sign-off command does not measure
@@ -162,7 +165,7 @@ in `$FLOW_HOME`, Verilator, Python 3 with NumPy, and the `signoff` command, whic
 | Folder | Contents |
 |---|---|
 | rtl/, sim/ | RTL, one module per file, and the simulation model of the memory macro |
-| tb/ | the block testbench, the scan shift bench and the X check |
+| tb/ | the block testbench, the skid bench, the scan shift bench and the X check |
 | model/, tests/cases/ | reference model, case generator and generated cases |
 | constraints/ | SDC by level and mode, and the derivation of the partition's port budgets |
 | flow/, Makefile | layout scripts by level and stage |
