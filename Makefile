@@ -155,7 +155,7 @@ doc/layout.png: $(README_PICTURE_SOURCE)
 # CONTINUOUS INTEGRATION
 # The README's test command. Every step must pass; the sign-off groups give SIGNOFF PARTIAL (exit 0) when all
 # that they ran passed or is listed in signoff/pending.
-SIGNOFF_FUNCTION := lock,design,bench,mutants,coverage
+SIGNOFF_FUNCTION := lock,design,bench,mutants,coverage,faults
 CHECK_FLOORPLAN := QT_QPA_PLATFORM=offscreen openroad -exit -no_splash scripts/check_floorplan.tcl
 
 .PHONY: ci ci-model ci-make ci-skid ci-function ci-flow ci-route ci-early ci-checks ci-floorplan

@@ -122,3 +122,12 @@ reason = "scan data, which no register takes in functional mode: scan_en holds e
 what = "unread_input"
 names = ["desc_data[35]", "desc_data[36]", "desc_data[37]", "desc_data[38]", "desc_data[39]", "desc_data[40]", "desc_data[41]", "desc_data[42]", "desc_data[43]", "desc_data[44]", "desc_data[45]", "desc_data[46]", "desc_data[47]", "desc_data[48]", "desc_data[49]", "desc_data[50]", "desc_data[51]", "desc_data[52]", "desc_data[53]", "desc_data[54]", "desc_data[55]", "desc_data[56]", "desc_data[57]", "desc_data[58]", "desc_data[59]", "desc_data[60]", "desc_data[61]", "desc_data[62]", "desc_data[63]", "reg_addr[0]", "reg_addr[1]"]
 reason = "reserved descriptor bits, ignored by the specification, and the byte offset of a word-aligned register address"
+
+# PLANTED FAULTS
+# The stream slice that keeps its old tlast when it loads the skid register passes every run of the block bench,
+# since none holds a skid beat whose tlast differs from the beat before it. The skid bench must catch it.
+[[fault]]
+name = "slice_skid_tlast"
+patch = "tests/cases/faults/slice_skid_tlast.patch"
+command = "make bench-skid"
+says = "SKID FAIL: result beat"
