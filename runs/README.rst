@@ -778,3 +778,25 @@ estimates unless the row says sign-off; area is standard-cell area without the m
      - 
      - 
      - `release-1.3 <release-1.3.rst>`_
+   * - signoff-fa676a74984f
+     - rach_part
+     - a plain make signoff of fa676a7, named after the commit: SIGNOFF PASS, 29 groups; figures equal to
+       release-1.3's
+     - +6.8
+     - 0
+     - +4.5
+     - none
+     - 0
+     - 11,106
+     - `signoff-fa676a74984f <signoff-fa676a74984f.rst>`_
+   * - signoff-fa676a74984f
+     - rach_top
+     - the same run: SIGNOFF OPEN on IR alone ('tool:' row, tried again, same figures), 29 groups passed; flat
+       +7.3 ps setup, +4.5 ps hold; skid bench and its planted fault; every own check passed
+     - +10.2
+     - 0
+     - +9.1
+     - none
+     - 0
+     - 5,958
+     - `signoff-fa676a74984f <signoff-fa676a74984f.rst>`_

@@ -49,7 +49,9 @@ with an empty build/, `make signoff SIGNOFF_RUN=release-1.3 SIGNOFF_ARGS=--relea
 both levels built at 625 ps by the committed scripts. It rebuilt the layouts of run signoff-9 (commit b7d215c,
 [runs/signoff-8.rst](runs/signoff-8.rst)) as the same files and read the same figures. Commits after 1aeb358 change
 documents, run records and tests (the skid bench, the sign-off target's test and its default run name), not the
-RTL, the constraints or the layout scripts. "Partition run" and "top run" are the whole sign-off runs, "flat
+RTL, the constraints or the layout scripts. Run signoff-fa676a74984f, a plain `make signoff` of commit fa676a7
+from a clean clone (no run name given; [runs/signoff-fa676a74984f.rst](runs/signoff-fa676a74984f.rst)), rebuilt
+both levels and read the same figures: partition SIGNOFF PASS, top SIGNOFF OPEN on the IR row alone. "Partition run" and "top run" are the whole sign-off runs, "flat
 timing" is `make flat-timing` on both levels' netlists with the sign-off runs' parasitics, and "flat IR" is `make
 ir-flat`. Every figure that rests on the SRAM, whose kit view is typical only (derated by 10%), is an estimate.
 
@@ -59,7 +61,7 @@ ir-flat`. Every figure that rests on the SRAM, whose kit view is typical only (d
 | Window time at six lag engines | at most 560 cycles | 533 cycles, 1,731 carriers at 1.6 GHz (1,648 at the limit) | bench `+test=workload`, both runs |
 | Bench, twelve runs at 625 ps | all pass | all pass on RTL and, in the gate simulation, on both levels' netlists from random starts | partition run, top run |
 | Register, interrupt and reset runs at 680 ps | all pass | 9 of 9 | make bench-680 |
-| Skid case at the top's ports (an early `tlast` in the stream slices' skid registers) | passes, and fails on the slice that loses its skid register's `tlast` | passes; that slice fails at result beat 9 (window 3), where all twelve runs of the block bench pass it | make ci-skid (commit 7e8c255) |
+| Skid case at the top's ports (an early `tlast` in the stream slices' skid registers) | passes, and fails on the slice that loses its skid register's `tlast` | passes; that slice fails at result beat 9 (window 3), where all twelve runs of the block bench pass it | run signoff-fa676a74984f, `make signoff` of commit fa676a7 ([record](runs/signoff-fa676a74984f.rst)) |
 | Mutants | the command's bars | partition 100% (control 90%), top 96.7% (control 95%) | partition run, top run |
 | Coverage | 90% of lines and branches | partition 97.8% and 95.0%, top 99.4% and 98.6% | partition run, top run |
 | Equivalence, final netlist against RTL | proved | proved at both levels by `make eq-part eq-top` (certificate checked), the top's planted fault rejected in 37 s; the command's equiv group passes at both levels | make signoff, partition run, top run |
@@ -116,7 +118,8 @@ Open (in signoff/pending):
 
 - the top's static IR drop as the command judges it, where the command puts each partition's whole power at its
   center. The flat IR check stands in. The row is a limit of the command ('tool:'), so the block is not signed off.
-  Runs signoff-9 and release-1.3 tried it again and read the same figures.
+  Runs signoff-9, release-1.3 and signoff-fa676a74984f (a plain `make signoff` of commit fa676a7) tried it again
+  and read the same figures.
 - the partition flow's own final setup at SS, -0.09 ps on the neighbour add (a project row, `route-rach_part-setup-SS`,
   which CI's route gate reads), where the command reads the same layout at +6.8 ps. Every cell on the path is SLVT.
 
