@@ -128,8 +128,8 @@ of the top's final stage on the stream paths up the spine (runs/signoff-8.rst), 
 the partition). Each run at 625 ps is a single draw of placement, and a change to the partition's netlist or
 constraints draws a new one (runs/grade-625.rst, runs/signoff-8.rst). The power dump runs at 626 ps, because the
 simulator's 1 ps step takes a half period of 313 ps. CI on clean clones with an empty HOME took 26 minutes on
-commit b7d215c, within its 30-minute aim, and 35 minutes on commit 6d5bcc3, above it; most of it is the command's
-mutants and the partition's ECO.
+commit b7d215c, 35 minutes on commit 6d5bcc3 and 22 minutes on commit 928fbab (an empty environment as well), against
+its 30-minute aim; most of it is the command's mutants and the partition's ECO.
 
 The top's own equivalence run (`make eq-top`) starts from both resets, held for 8 ticks, because the search of the
 equivalence tool from any power-up did not give the same answer on the same inputs. Its planted fault (`make
