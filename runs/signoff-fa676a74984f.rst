@@ -1,14 +1,12 @@
 Run signoff-fa676a74984f
 ========================
 
-A plain ``make signoff`` of commit fa676a7, without SIGNOFF_RUN, which the target named after the commit
-(``== run signoff-fa676a74984f``). Until commit 354e96a the target refused to run without a name (exit 2, 'name the
-run'), so a plain ``make signoff`` from a clean checkout signed nothing off. The run used a clean clone with an
-empty build/ and an empty HOME, ``make signoff SIGNOFF_JOBS=8``, and took 1 h 31 min (19:39 to 21:11 UTC on
-2026-12-28), exit 0. It is the first whole run of the new skid bench and its planted fault as steps of ``make
-signoff``. Commit fa676a7 changes no RTL, constraint or layout script from release 1.3 (commit 1aeb358), and the run
-read the same figures. The faults group read N/A at this commit; the top's ``[[fault]]`` came in commit 928fbab
-and was run alone (below).
+A plain ``make signoff`` of commit fa676a7, without SIGNOFF_RUN, which the target named after the commit (``== run
+signoff-fa676a74984f``). The run used a clean clone with an empty build/ and an empty HOME, ``make signoff
+SIGNOFF_JOBS=8``, and took 1 h 31 min (19:39 to 21:11 UTC on 2026-12-28), exit 0. It is the first whole run of the
+new skid bench and its planted fault as steps of ``make signoff``. Commit fa676a7 changes no RTL, constraint or
+layout script from release 1.3 (commit 1aeb358), and the run read the same figures. The faults group read N/A at
+this commit; the top's ``[[fault]]`` came in commit 928fbab and was run alone (below).
 
 .. list-table::
    :header-rows: 1
