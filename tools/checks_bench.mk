@@ -38,8 +38,9 @@ bench-680-bad:
 # stall, beats 1 and 2 of a window that ends early on beat 1 or 2 wait in the main and skid registers of each
 # stream slice. Its planted fault is the slice without the load of tlast from its skid register into its main
 # register, which every run of the block bench passes; the skid bench must fail on it at a result beat.
+# The fault is the patch that the top's [[fault]] entry plants for the sign-off command's faults group.
 BENCH_SKID_DIR := $(BUILD)/bench_skid
-BENCH_SKID_FAULT := m_tlast <= skid_last;
+BENCH_SKID_FAULT := tests/cases/faults/slice_skid_tlast.patch
 
 .PHONY: bench-skid bench-skid-bad
 
@@ -50,7 +51,7 @@ bench-skid-bad:
 	rm -rf $(BENCH_SKID_DIR)/bad_rtl
 	mkdir -p $(BENCH_SKID_DIR)/bad_rtl
 	cp rtl/*.sv $(BENCH_SKID_DIR)/bad_rtl/
-	sed 's/^\( *\)$(BENCH_SKID_FAULT)$$/\1;/' rtl/rach_stream_slice.sv > $(BENCH_SKID_DIR)/bad_rtl/rach_stream_slice.sv
+	patch -s -o - rtl/rach_stream_slice.sv $(BENCH_SKID_FAULT) > $(BENCH_SKID_DIR)/bad_rtl/rach_stream_slice.sv
 	@changed=$$(diff rtl/rach_stream_slice.sv $(BENCH_SKID_DIR)/bad_rtl/rach_stream_slice.sv | grep -c '^>'); \
 	if [ "$$changed" -ne 1 ]; then echo "bench-skid-bad: FAIL, $$changed lines changed in the slice, expected 1"; \
 	  exit 1; fi
